@@ -1,0 +1,382 @@
+=====================================
+grinnell-qrd design specification
+=====================================
+
+grinnell-qrd computes uplink beamforming weights for 40 user contexts of an
+8-antenna small cell. For each context it keeps a QR-RLS factor of the
+received snapshots and the reference signal, updates it with every snapshot by
+square-root-free (Gentleman) Givens rotations, and on request solves the factor
+for eight complex weights. The block runs on one clock, ``clk``, at 82.5 MHz
+(12.12 ns) in sky130hd, and is built as a top level, ``grinnell_qrd``, with four
+hardened engine partitions, ``qrd_engine``.
+
+Ports, registers and packet formats are given in the interface description
+(``doc/interface.rst``). This document gives the function, the arithmetic, the
+cycle timeline and the physical plan.
+
+Data flow
+=========
+
+Snapshots and commands arrive as packets on the 64-bit AXI4-Stream slave
+``s_axis_snap``. ``qrd_ingest`` collects packets into frames. Each frame has
+one slot per context in one of two sample buffers (ping-pong SRAMs SB0 and
+SB1). While one buffer fills, the other drains. ``qrd_scheduler`` reads the
+draining buffer, applies each context's jobs in order, and dispatches update and
+init jobs to the four engines. Each engine reads a context's factor from its
+bank, rotates the snapshot into it and writes it back. A solve job is served by
+``qrd_backsub``, which reads the factor through the readout port and streams
+eight weights on the 32-bit AXI4-Stream master ``m_axis_wgt``.
+
+.. table:: Units
+
+   ==================== ========= ==========================================================
+   Unit                 Level     Function
+   ==================== ========= ==========================================================
+   ``qrd_ingest``       top       packet parsing, drop rules, frame control, buffer writes
+   ``qrd_scheduler``    top       context table, job order, dispatch, init after reset
+   ``qrd_xbar``         top       bank slots, readout steals, bank and return pipeline
+   ``qrd_backsub``      top       readout, back-substitution, weight stream
+   ``qrd_engine``       partition context slots, shadow sample sets, boundary and internal cell
+   ``qrd_boundary_cell`` engine   d update, reciprocal, rotation s and scale factor delta
+   ``qrd_recip``        engine    seed table and one Newton step
+   ``qrd_internal_cell`` engine   x' and R' for one factor entry per cycle
+   ``qrd_sram_512x32``  both      wrapper of ``sky130_sram_2kbyte_1rw1r_32x512_8``
+   ``qrd_clock_gate``   both      wrapper of ``sky130_fd_sc_hd__sdlclkp_*``
+   ``qrd_reset_sync``   top       reset synchronizer with test bypass
+   ==================== ========= ==========================================================
+
+Factor and update
+=================
+
+Factor layout
+-------------
+
+A context holds a unit upper-triangular factor R (8 x 8), a real diagonal d
+(8 entries) and a reference column z (8 entries). Column 8 of R is z, so R has
+rows 0 to 7 and columns 0 to 8. Row i is stored as d_i, then R_i,i+1 to R_i,7,
+then z_i. Row i starts at word W_i, with W = 0, 9, 17, 24, 30, 35, 39, 42, and a
+context is 44 words. The word of R_ij (j > i) is W_i + j - i.
+
+Context c lives in bank ``c mod 4`` at base address ``44 * (c div 4)``, so a
+bank holds ten contexts in words 0 to 439. Words 440 to 511 are never accessed.
+
+.. table:: Number formats
+
+   ========== ====== ========= ============== =====================================
+   Quantity   Bits   Fraction  Range          Encoding
+   ========== ====== ========= ============== =====================================
+   sample     12+12  11        [-1, 1)        two's complement I and Q
+   x, x'      16+16  13        [-4, 4)        two's complement I and Q
+   R, z, w    16+16  13        [-4, 4)        word bits 15:0 I, bits 31:16 Q
+   d          32     22        [0, 1024)      unsigned word
+   delta      24     23        [0, 2]         unsigned, 1.0 = 2^23
+   s          18+18  15        [-4, 4)        two's complement I and Q
+   r          19     18        (0.5, 1]       unsigned
+   ========== ====== ========= ============== =====================================
+
+A sample enters the x vector shifted left by two bits (x = sample * 4 in
+integer terms). The snapshot has nine samples: x_0 to x_7 from the antennas
+and x_8 from the reference.
+
+Integer operators
+-----------------
+
+All arithmetic below is on integers of the encodings above. ``rnd(v, n)`` is
+``(v + 2^(n-1)) >> n`` with an arithmetic shift, so halves round up.
+``sat(v, w)`` clamps v to the signed w-bit range. ``shr(v, n)`` is ``rnd(v, n)``
+for n > 0, v for n = 0 and ``v << -n`` for n < 0. Products are exact, and every
+intermediate value is held wide enough to be exact until the named rounding.
+A complex product (a_r + j a_q)(b_r + j b_q) is computed as the two exact sums
+``a_r b_r - a_q b_q`` and ``a_r b_q + a_q b_r``, each rounded once.
+
+No truncated or composed multiplier is used. Every product is exact before its
+single rounding, so the error bounds of "Scalable Construction of Approximate
+Multipliers With Formally Guaranteed Worst Case Error" (Sections II and III)
+are not needed.
+
+Boundary cell (row i)
+---------------------
+
+Inputs are d_i (read from the bank), delta_i (delta_0 = 2^23), x_i from the x
+vector and k from the job. The seed table holds
+``SEED[n] = rnd(2^19 / (257 + 2n), 1)`` for n = 0 to 127, values 513 to 1020.
+
+::
+
+   p   = xr*xr + xq*xq                      # 32 bits, fraction 26
+   pr  = rnd(p, 4)                          # fraction 22
+   t   = rnd(delta * pr, 23)                # fraction 22
+   ld  = d - (d >> k)                       # lambda d, lambda = 1 - 2^-k
+   dn  = min(ld + t, 2^32 - 1)              # d_i', written back
+   de  = max(dn, 1)
+   lz  = count of leading zeros of de in 32 bits
+   m   = (de << lz) mod 2^32                # bit 31 set
+   sd  = SEED[(m >> 24) mod 128]
+   mq  = m >> 16
+   e   = 2^26 - mq * sd
+   r   = rnd(sd * e, 17)                    # 1/m, fraction 18
+   g   = rnd(delta * r, 23)                 # delta / m, fraction 18
+   s_r = sat(shr( g * xr, 25 - lz), 18)     # s = delta conj(x_i) / d_i'
+   s_q = sat(shr(-g * xq, 25 - lz), 18)
+   lq  = (ld << lz) >> 16                   # 16 bits
+   delta_next = min(rnd(g * lq, 10), 2^23)  # delta lambda d_i / d_i'
+
+The reciprocal error after the Newton step is below 2^-15 of 1/m, against
+2^-8 for the seed alone.
+
+Internal cell (row i, column j > i)
+-----------------------------------
+
+Inputs are R = R_ij (read from the bank), x_i and x_j from the x vector, and
+s = s_i from the boundary cell.
+
+::
+
+   m_r  = xi_r*R_r - xi_q*R_q ;  m_q = xi_r*R_q + xi_q*R_r
+   xj'_r = sat(xj_r - rnd(m_r, 13), 16) ;  xj'_q likewise
+   u_r  = s_r*xj'_r - s_q*xj'_q ;  u_q = s_r*xj'_q + s_q*xj'_r
+   R'_r = sat(R_r + rnd(u_r, 15), 16) ;  R'_q likewise
+
+x'_j replaces x_j in the x vector, and R' is written back to the word of R_ij.
+
+Init
+----
+
+An init job writes ``d = 2^18`` (1/16) to the eight d words and zero to the
+36 R and z words. The small positive d regularizes the first updates, which
+keeps s within its range (its largest value is ``sqrt(delta / (lambda d)) / 2``,
+2.06 for d = 1/16). Because ``d - (d >> k)`` equals d once d < 2^k, d never
+decays to zero after an init.
+
+Back-substitution
+-----------------
+
+The weights solve ``R w = z`` with R unit upper-triangular, so no division is
+needed. Each accumulator starts at ``z_i << 13`` and takes exact complex
+products::
+
+   w_7 = z_7
+   acc_i = (z_i << 13) - sum over j = i+1..7 of R_ij * w_j    (exact)
+   w_i = sat(rnd(acc_i, 13), 16)                              (I and Q)
+
+The products use the rounded weights w_j. Weights leave in order w_0 to w_7.
+
+Accuracy
+--------
+
+The reference model runs the same updates in float64 from the same init, with
+the same lambda, and compares weights.
+
+.. note:: The bound is filled in from the model's accuracy run.
+
+Engine
+======
+
+Context slots and shadow sample sets
+------------------------------------
+
+An engine holds ``CONTEXTS_IN_FLIGHT`` context slots (3 to 6, set in
+``qrd_pkg``). A slot holds one job: its context, k, job type, x vector,
+delta, s and progress. Each engine also has one shadow sample set per bank,
+which takes a dispatched job (context, k, job type and nine samples) while the
+slots are busy. A shadow job moves into a slot when no slot of the engine is
+still issuing reads to that bank and a slot can take it. It then issues its
+first read in the next valid slot of its bank, so jobs of one bank follow each
+other without a gap. The engine reports the move on ``disp_taken``, which frees
+the shadow for the next dispatch.
+
+A slot can take a new job while its previous job still has writes in flight.
+Per slot, the x vector is loaded from the shadow set when the new job's first
+read data arrive, after the previous job's last read data. Its delta is set to
+2^23 at the same time, and delta_8 of the previous job is discarded. Its s
+register is written by the new job's first boundary result, after the previous
+job's last R' stage has read s_7.
+
+Cycle timeline
+--------------
+
+Cycle numbers count request cycles at the engine's request pins. Bank access is
+time-division: in cycle t, engine e owns bank (t + e) mod 4. The top drives
+``slot_bank`` and ``slot_valid`` two cycles ahead, so the value seen on the pins
+in cycle t applies to cycle t + 2. An engine issues a read only in a cycle with
+slot_valid high for the bank of the job, and a job issues its reads in address
+order, one word per valid slot, 44 in all.
+
+.. table:: Timeline of one word read in cycle T
+
+   ======== ===============================================================
+   Cycle    Event
+   ======== ===============================================================
+   T        read request on the engine's north or south pins
+   T+6      read data in the engine's response register
+   T+6      boundary op (d word) or x' product (R or z word) starts
+   T+20     write request of the same word on the engine's pins
+   ======== ===============================================================
+
+The write leaves exactly 20 cycles after the read. Because 20 is a multiple
+of four, the write falls in the same engine's slot of the same bank, so the
+write ports follow the same rotation as the read ports and never collide. An
+engine has up to five writes in flight per job.
+
+The boundary cell delivers s_i and delta_i+1 at most 12 cycles after d_i
+arrives, and accepts delta_i in the cycle d_i arrives. Without stolen slots,
+d_i is read at 4 W_i, arrives at 4 W_i + 6, and s_i is ready at 4 W_i + 18.
+R_i,i+1 is read at 4 W_i + 4 and its R' must be on the pins at 4 W_i + 24, so
+the R' stage has six cycles after s_i. The last row has the tightest case:
+delta_7 is ready at 4 W_6 + 18 = 4 W_7 + 6, the cycle d_7 arrives. x'_j
+must be in the x vector at most 8 cycles after R_ij arrives, which is the
+distance from z_6 to z_7. A stolen slot only delays later reads, so it only
+adds slack.
+
+A job takes 44 read slots. With the next job of the same bank waiting in the
+shadow set, its first read takes the following slot of that bank, so one slot
+serves one update every 44 x 4 = 176 cycles. Four slots per engine then give 44
+cycles per update per engine, against the 48 that the specification requires.
+
+Init jobs use the same slot schedule as updates. They issue no reads, and
+write the init values 20 cycles after each of their 44 slots.
+
+Completion
+----------
+
+``done_valid`` is high for one cycle with the context in ``done_context``, in
+the cycle of the job's last write request on the engine's pins. The write
+reaches the SRAM three cycles later. The top reacts no sooner than four cycles
+after done_valid, so a later read of the context sees the written data.
+
+Banks and crossbar
+==================
+
+Each factor bank is one SRAM. Port 0 takes engine writes and port 1 takes reads
+from the engines and the readout. A read and a write of one address in one
+cycle return undefined data from this SRAM. That cannot happen, because a
+context is in at most one engine or in the readout at a time, and each of those
+follows the completion rule above.
+
+The read latency is six cycles for every engine and bank, and for the readout
+port:
+
+.. table:: Read pipeline
+
+   ===== ==========================================
+   Cycle Register
+   ===== ==========================================
+   T     engine request register (engine pins)
+   T+1   crossbar input register
+   T+2   bank address register (at the SRAM)
+   T+3   SRAM internal latch, data driven after the falling edge
+   T+4   read data capture register (within 100 um of dout1)
+   T+5   return mux register
+   T+6   engine response register (engine pins)
+   ===== ==========================================
+
+Writes take the same first three stages, so a write on the pins in cycle T is
+latched by the SRAM at the start of cycle T+3.
+
+Readout steals
+--------------
+
+The readout port owns no slot. When ``qrd_backsub`` has a word to read in bank
+b, the crossbar gives it the next cycle of bank b, and drops ``slot_valid`` of
+the engine that owns that cycle. Every cycle of a bank has an owner, so the
+readout reads one word per cycle and a 36-word solve reads in 36 cycles plus
+the few idle cycles that back-substitution inserts. The engine skips the
+stolen slot, and its write slot 20 cycles later stays empty. A stolen slot
+delays one job by four cycles.
+
+This replaces a policy that waited 32 cycles for an idle slot before stealing.
+With banks almost fully used by updates, that policy made a word wait about 22
+cycles and a solve about 800, so solves fell behind on the sustained workload.
+
+Scheduler
+=========
+
+Context table
+-------------
+
+For each context the table holds ``busy`` (a job is in an engine or the
+readout is reading it), ``ready`` (an init has completed since reset), k (reset
+value 4) and a pending init from reset. k is changed only by a configure job
+and persists until the next configure or reset.
+
+Job order
+---------
+
+Within a frame a context's slot takes at most one each of init, configure,
+snapshot and solve. They are applied in that order. The scheduler runs the jobs
+of one context strictly in order:
+
+* init: dispatched to an engine when the context is not busy; ready is set on
+  its completion.
+* configure: sets k in the table. It takes effect for jobs dispatched after
+  it, and needs no idle context because a running job carries its own k.
+* snapshot: an update, dispatched when the context is ready and not busy.
+* solve: started on the readout when the context is ready and not busy.
+
+After reset, every context has a pending init, which runs before any job of
+that context from the buffers. A context is busy from dispatch until its
+engine's ``done_valid``, or from the start of a solve until the readout has
+issued the solve's last read. Its next job may start the cycle after that.
+
+Dispatch
+--------
+
+A dispatch sends one job to one engine over the dispatch bus in seven beats,
+one per word of the sample slot, with the context, job type and k held on
+every beat. The scheduler keeps one credit per engine and bank. A dispatch to
+an engine's shadow set of bank b takes the credit, and ``disp_taken`` for that
+bank returns it. Any engine with the credit for the context's bank can take
+the job. Contexts are served in round-robin order among those that can run.
+
+Frames and buffers
+------------------
+
+A frame closes on an end-of-frame packet, or on a packet that would break the
+per-slot rule (a repeated type, or a type earlier in the order than one already
+in the slot). The closing packet goes into the next frame. After a frame
+closes, ``s_axis_snap_tready`` stays low until the draining buffer has been
+read out completely, that is, until every job of every slot in it has been
+dispatched, applied or started. The buffers then swap, and the closed frame
+drains while the other buffer fills.
+
+Sample buffer slot
+------------------
+
+Context c has words 8c to 8c + 6 of a sample buffer. The nine 24-bit samples
+form a 216-bit string S, with sample n in bits 24n + 23 to 24n. Word w of the
+slot holds bits 32w + 31 to 32w of S, and the top 8 bits of word 6 are zero.
+The job flags and k of each slot are held in registers of ``qrd_ingest``.
+
+Back-substitution
+=================
+
+A solve reads the 36 R and z words of the context, never the d words. The
+readout reads z_0 to z_7 first, then column 7 (R_67 down to R_07), column 6,
+and so on to column 1 (R_01). Each z word starts an accumulator, and each R
+word is taken by the single complex multiply-accumulate as it arrives. The
+readout leaves idle cycles where a word needs a weight that is not yet rounded.
+The context is released as soon as its last read is issued. The weights go to
+an output buffer, so the next solve can read while the previous one's weights
+wait for ``m_axis_wgt_tready``.
+
+Reset
+=====
+
+``rst_n`` is asserted asynchronously and released synchronously through a
+two-stage synchronizer. While ``test_mode`` is high the synchronizer is
+bypassed and ``rst_n`` resets the logic directly. During reset
+``s_axis_snap_tready`` and ``m_axis_wgt_tvalid`` are low. Reset clears the
+context table (all contexts pending init, k = 4), both buffers' job flags, the
+ingest parser, the dispatch credits, the engines' slots and shadows and the
+back-substitution state. The SRAMs are not reset. After reset the scheduler
+runs the 40 init jobs, so every context is defined before any update or solve
+reads it. Packets are accepted from the first cycle after reset, and their
+jobs wait behind the init jobs.
+
+``rst_n`` must be low for at least four ``clk`` cycles: two for the
+synchronizer and two for the registered engine ports.
+
+Verification hooks
+==================
+
+.. note:: Filled in with the test plan.
