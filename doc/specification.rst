@@ -167,7 +167,27 @@ Accuracy
 The reference model runs the same updates in float64 from the same init, with
 the same lambda, and compares weights.
 
-.. note:: The bound is filled in from the model's accuracy run.
+On the sustained workload of the test cases, a weight differs from float64 by
+at most 48 LSB of the 2^-13 format, or 0.55% of the norm of the weight vector.
+This is the bound. The workload has 40 contexts with k from 4 to 7 and 128
+updates each, and solves every context after 64 and 128 updates. Its
+snapshots carry two to four QPSK users through Rayleigh channels with the same
+total gain at every antenna, at -17 to -9 dBFS and 18 dB SNR. The worst case is
+a k = 4 context where s saturates on a row that carries only noise. Solves
+within 64 updates of an init are not compared. You can repeat the measurement
+from the repository root with ``python3 model/qrd_model.py accuracy
+tests/cases/workload.snap.hex``.
+
+.. table:: Largest weight error on the sustained workload
+
+   ===== ====== =========== ====================
+   k     Solves Error (LSB) Error / weight norm
+   ===== ====== =========== ====================
+   4     20     47.8        0.55%
+   5     20     15.0        0.25%
+   6     20     11.3        0.31%
+   7     20     15.7        0.27%
+   ===== ====== =========== ====================
 
 Engine
 ======
@@ -375,6 +395,116 @@ jobs wait behind the init jobs.
 
 ``rst_n`` must be low for at least four ``clk`` cycles: two for the
 synchronizer and two for the registered engine ports.
+
+Sizes and margins
+=================
+
+.. table:: Capacity and bandwidth
+
+   ============================ ============================== =============
+   Resource                     Need                           Share used
+   ============================ ============================== =============
+   factor bank words            10 contexts x 44 = 440 of 512  86%
+   sample buffer words          40 slots x 8 = 320 of 512      63%
+   engine slots                 44 of 48 cycles per update     92%
+   dispatch bus                 7 beats per 11 cycles          64%
+   ingest write port            7 writes per snapshot          at most 64%
+   readout                      36 words per solve             about 1%
+   ============================ ============================== =============
+
+An engine needs one update every 48 cycles. Four slots, each doing one update
+per 176 cycles, give one per 44, so 4 cycles (8%) are left for stolen slots,
+dispatch gaps and frame swaps. Four engines need one dispatch every 11 cycles,
+and a dispatch takes 7. The ingest writes seven words per snapshot through one
+port and takes six beats per snapshot, so it keeps ahead of the engines.
+
+The sustained workload solves every context after each 64 of its updates, all
+in the same frame. 40 solves read 1,440 words, about 1% of the bank slots over
+64 frames. Their cost is the wait of the next frame's updates behind the
+solves of the same contexts. At about 40 cycles per solve that wait is about
+1,600 cycles per 64 frames, or 6% of the 28,160 cycles that the frames take at
+44 cycles per update. The workload's figure is therefore expected near 47.
+
+Port budgets
+------------
+
+.. table:: Port budgets in the func mode
+
+   ====================== =========== ========================= ===============
+   Port group             External    Left for the block         First register
+   ====================== =========== ========================= ===============
+   ``s_axis_snap_*``      5.45 ns     12.12 - 5.45 - 0.36 = 6.31 in ``qrd_ingest``
+   ``m_axis_wgt_*``       4.85 ns     12.12 - 4.85 - 0.36 = 6.91 in ``qrd_backsub``
+   engine pins            7.27 ns     12.12 - 7.27 - 0.36 = 4.49 at the pin
+   ====================== =========== ========================= ===============
+
+The engine's budget leaves 60% of the period to the top on each side, so the
+top's spine paths between a unit register and an engine pin get 7.27 ns less
+the engine's own clock-to-output or setup. Every engine port is registered
+next to its pin, so the same budget holds in all four positions.
+
+SRAM read capture
+-----------------
+
+Read data leave the SRAM after the falling edge, so the capture register has
+half a period, 6.06 ns, less the uncertainty and its setup. The SRAM has only
+a typical model. At each corner its delays and checks are scaled by the
+standard cells' own delay ratio between that corner and typical, and then by
+10% (1.10 late at the slow corner, 0.90 early at the fast one). Figures that
+rest on the SRAM model are estimates. The capture register sits within 100 um
+of route from ``dout1``, whose load limit is 27.6 fF.
+
+Clocking
+========
+
+``clk`` enters on the west edge. A top-level trunk feeds both spines. Each
+engine's clock pin lies on its north edge, and the top tree is balanced to the
+engines' insertion delay, which each engine's timing view gives. SRAM clock
+pins are sinks of the spine trees, so the bank address and capture registers
+stay close to the SRAMs in latency. Clock gates sit on the engine's context
+slot and shadow registers and on the back-substitution datapath. ``scan_en``
+opens every gate during shift.
+
+Scan runs at 25 MHz (40 ns) in the shift mode with ``scan_en`` and
+``test_mode`` high. It uses ``sdfxtp`` and ``sdfrtp`` flops, stitched by
+placement: chains 4e to 4e + 3 in engine e and chains 16 to 19 in the top
+level. No chain ends on the reset synchronizer's first stage.
+
+Power
+=====
+
+The engines route on met1 to met4 and bring VDD and VSS out as met4 straps.
+The top routes on met1 to met5 with its grid on met4 and met5. Its met5
+straps cross the engines and the SRAM rings (vccd1 and vssd1 on met4), and it
+is fed at both ends of every met5 strap on the west and east edges. The 3%
+static IR budget is split into 2% for the top and 1% inside an engine. Each
+SRAM is assumed to draw 6 mW, and each engine is loaded with the power of its
+own run under the sustained workload.
+
+Floorplan
+=========
+
+The die has three bands from south to north.
+
+.. table:: Floorplan bands
+
+   ============== ============ ===========================================================
+   Band           Height (um)  Contents
+   ============== ============ ===========================================================
+   south row      40 + 417     edge channel, then SB1, BANK2, BANK3 in R0
+   south spine    130          bank stages of BANK2 and BANK3, engine south pins, SB1 read
+   engine band    about 745    ingest and scheduler, ENG0 to ENG3, back-substitution
+   north spine    130          bank stages of BANK0 and BANK1, engine north pins, SB0 read
+   north row      417 + 40     SB0, BANK0, BANK1 in MX, then the edge channel
+   ============== ============ ===========================================================
+
+Each macro's read port faces its spine, and its write port faces the die
+edge. Write signals and ``addr1[8:2]`` reach a macro through the 60 um gaps
+between macros, which carry a placement blockage except for buffers in the top
+100 um. The engines are placed in R0 with ``north_`` pins on the north spine
+and ``south_`` pins on the south spine, and plain channels of at most 40 um
+between them. Snapshot pins are on the west edge between the macro rows and
+weight pins on the east edge.
 
 Verification hooks
 ==================
