@@ -29,21 +29,21 @@ eight weights on the 32-bit AXI4-Stream master ``m_axis_wgt``.
 
 .. table:: Units
 
-   ==================== ========= ==========================================================
-   Unit                 Level     Function
-   ==================== ========= ==========================================================
-   ``qrd_ingest``       top       packet parsing, drop rules, frame control, buffer writes
-   ``qrd_scheduler``    top       context table, job order, dispatch, init after reset
-   ``qrd_xbar``         top       bank slots, readout steals, bank and return pipeline
-   ``qrd_backsub``      top       readout, back-substitution, weight stream
-   ``qrd_engine``       partition context slots, shadow sample sets, boundary and internal cell
-   ``qrd_boundary_cell`` engine   d update, reciprocal, rotation s and scale factor delta
-   ``qrd_recip``        engine    seed table and one Newton step
-   ``qrd_internal_cell`` engine   x' and R' for one factor entry per cycle
-   ``qrd_sram_512x32``  both      wrapper of ``sky130_sram_2kbyte_1rw1r_32x512_8``
-   ``qrd_clock_gate``   both      wrapper of ``sky130_fd_sc_hd__sdlclkp_*``
-   ``qrd_reset_sync``   top       reset synchronizer with test bypass
-   ==================== ========= ==========================================================
+   ===================== ========= ==========================================================
+   Unit                  Level     Function
+   ===================== ========= ==========================================================
+   ``qrd_ingest``        top       packet parsing, drop rules, frame control, buffer writes
+   ``qrd_scheduler``     top       context table, job order, dispatch, init after reset
+   ``qrd_xbar``          top       bank slots, readout steals, bank and return pipeline
+   ``qrd_backsub``       top       readout, back-substitution, weight stream
+   ``qrd_engine``        partition context slots, shadow sample sets, boundary and internal cell
+   ``qrd_boundary_cell`` engine    d update, reciprocal, rotation s and scale factor delta
+   ``qrd_recip``         engine    seed table and one Newton step
+   ``qrd_internal_cell`` engine    x' and R' for one factor entry per cycle
+   ``qrd_sram_512x32``   both      wrapper of ``sky130_sram_2kbyte_1rw1r_32x512_8``
+   ``qrd_clock_gate``    both      wrapper of ``sky130_fd_sc_hd__sdlclkp_*``
+   ``qrd_reset_sync``    top       reset synchronizer with test bypass
+   ===================== ========= ==========================================================
 
 Factor and update
 =================
@@ -143,10 +143,17 @@ Init
 ----
 
 An init job writes ``d = 2^18`` (1/16) to the eight d words and zero to the
-36 R and z words. The small positive d regularizes the first updates, which
-keeps s within its range (its largest value is ``sqrt(delta / (lambda d)) / 2``,
-2.06 for d = 1/16). Because ``d - (d >> k)`` equals d once d < 2^k, d never
-decays to zero after an init.
+36 R and z words. The small positive d regularizes the first updates. The
+largest s for a given d is ``sqrt(delta / (lambda d)) / 2``, which is 2.06 for
+d = 1/16. Because ``d - (d >> k)`` equals d once d < 2^k, d never decays to
+zero after an init, but on a row that carries only noise it can fall well
+below 1/16. s then saturates at the edge of its range (17 times on the
+sustained workload, where the exact value reaches 5.2), and the weights of that
+context lose accuracy. The accuracy bound below includes these cases.
+
+R and z saturate at 4. The workload's channels, with equal total gain at
+every antenna and 18 dB SNR, never reach that. Channels whose antenna gains
+differ widely can, and their weights are then clipped.
 
 Back-substitution
 -----------------
@@ -210,7 +217,9 @@ Per slot, the x vector is loaded from the shadow set when the new job's first
 read data arrive, after the previous job's last read data. Its delta is set to
 2^23 at the same time, and delta_8 of the previous job is discarded. Its s
 register is written by the new job's first boundary result, after the previous
-job's last R' stage has read s_7.
+job's last R' stage has read s_7. x'_8 of the previous job's row 7 is never used
+again and must not be written into the x vector, because it can arrive after
+the new job's vector has been loaded.
 
 Cycle timeline
 --------------
@@ -430,13 +439,13 @@ Port budgets
 
 .. table:: Port budgets in the func mode
 
-   ====================== =========== ========================= ===============
-   Port group             External    Left for the block         First register
-   ====================== =========== ========================= ===============
-   ``s_axis_snap_*``      5.45 ns     12.12 - 5.45 - 0.36 = 6.31 in ``qrd_ingest``
-   ``m_axis_wgt_*``       4.85 ns     12.12 - 4.85 - 0.36 = 6.91 in ``qrd_backsub``
-   engine pins            7.27 ns     12.12 - 7.27 - 0.36 = 4.49 at the pin
-   ====================== =========== ========================= ===============
+   ====================== =========== ============================== =================
+   Port group             External    Left for the block (ns)        First register
+   ====================== =========== ============================== =================
+   ``s_axis_snap_*``      5.45 ns     12.12 - 5.45 - 0.36 = 6.31     in ``qrd_ingest``
+   ``m_axis_wgt_*``       4.85 ns     12.12 - 4.85 - 0.36 = 6.91     in ``qrd_backsub``
+   engine pins            7.27 ns     12.12 - 7.27 - 0.36 = 4.49     at the pin
+   ====================== =========== ============================== =================
 
 The engine's budget leaves 60% of the period to the top on each side, so the
 top's spine paths between a unit register and an engine pin get 7.27 ns less
