@@ -34,7 +34,9 @@ Top-level ports
 
 A transfer takes place in a cycle where valid and ready are both high.
 ``s_axis_snap_tready`` and ``m_axis_wgt_tvalid`` are low while reset is
-asserted and in the two cycles of synchronizer delay after it is released.
+asserted and in the three cycles after ``rst_n`` rises: two for the
+synchronizer and one for the registered ready and valid. A transfer offered in
+the next cycle is accepted at the fourth rising edge after the release.
 ``scan_en`` and ``test_mode`` are held low in functional operation. Chains 4e
 to 4e + 3 run through engine e and chains 16 to 19 through the top level.
 

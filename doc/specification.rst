@@ -399,8 +399,9 @@ context table (all contexts pending init, k = 4), both buffers' job flags, the
 ingest parser, the dispatch credits, the engines' slots and shadows and the
 back-substitution state. The SRAMs are not reset. After reset the scheduler
 runs the 40 init jobs, so every context is defined before any update or solve
-reads it. Packets are accepted from the first cycle after reset, and their
-jobs wait behind the init jobs.
+reads it. ``s_axis_snap_tready`` rises in the third cycle after ``rst_n``
+rises, once the synchronizer and the registered ready have released, and
+packets are accepted from then on. Their jobs wait behind the init jobs.
 
 ``rst_n`` must be low for at least four ``clk`` cycles: two for the
 synchronizer and two for the registered engine ports.
