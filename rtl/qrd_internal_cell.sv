@@ -1,0 +1,266 @@
+// Internal cell
+
+module qrd_internal_cell (
+  input  logic        clk,
+  input  logic [31:0] x_pivot,
+  input  logic [31:0] x_target,
+  input  logic [31:0] entry,
+  output logic [31:0] x_new,
+  input  logic [19:0] scale_real,
+  input  logic [19:0] scale_imag,
+  input  logic [31:0] vector,
+  input  logic [35:0] addend_real,
+  input  logic [35:0] addend_imag,
+  output logic [35:0] sum_real,
+  output logic [35:0] sum_imag,
+  output logic [31:0] entry_new
+);
+
+  function automatic logic [15:0] saturate(input logic [20:0] value);
+    if (signed'(value) > 21'sd32767) begin
+      return 16'h7fff;
+    end
+    if (signed'(value) < -21'sd32768) begin
+      return 16'h8000;
+    end
+    return value[15:0];
+  endfunction
+
+  // Rotation: x_j' = x_j - rnd(x_i R, 13), formed as (x_j 2^13 - x_i R + 4095) >> 13,
+  // with 4095 in a Booth constant
+  logic [8:0][33:0] pivot_real_by_real;
+  logic [8:0][33:0] pivot_imag_by_imag;
+  logic [8:0][33:0] pivot_real_by_imag;
+  logic [8:0][33:0] pivot_imag_by_real;
+  logic [18:0][33:0] rotation_real_rows;
+  logic [18:0][33:0] rotation_imag_rows;
+  logic [3:0][33:0] rotation_real_tree;
+  logic [3:0][33:0] rotation_imag_tree;
+
+  qrd_engine_booth #(
+    .MULTIPLICAND_BITS(16),
+    .MULTIPLIER_BITS  (16),
+    .WIDTH            (34),
+    .NEGATE           (1'b1),
+    .OFFSET           (34'h0fff)
+  ) u_pivot_real_by_real (
+    .multiplicand(entry[15:0]),
+    .multiplier  (x_pivot[15:0]),
+    .rows        (pivot_real_by_real)
+  );
+
+  qrd_engine_booth #(
+    .MULTIPLICAND_BITS(16),
+    .MULTIPLIER_BITS  (16),
+    .WIDTH            (34)
+  ) u_pivot_imag_by_imag (
+    .multiplicand(entry[31:16]),
+    .multiplier  (x_pivot[31:16]),
+    .rows        (pivot_imag_by_imag)
+  );
+
+  qrd_engine_booth #(
+    .MULTIPLICAND_BITS(16),
+    .MULTIPLIER_BITS  (16),
+    .WIDTH            (34),
+    .NEGATE           (1'b1),
+    .OFFSET           (34'h0fff)
+  ) u_pivot_real_by_imag (
+    .multiplicand(entry[31:16]),
+    .multiplier  (x_pivot[15:0]),
+    .rows        (pivot_real_by_imag)
+  );
+
+  qrd_engine_booth #(
+    .MULTIPLICAND_BITS(16),
+    .MULTIPLIER_BITS  (16),
+    .WIDTH            (34),
+    .NEGATE           (1'b1)
+  ) u_pivot_imag_by_real (
+    .multiplicand(entry[15:0]),
+    .multiplier  (x_pivot[31:16]),
+    .rows        (pivot_imag_by_real)
+  );
+
+  assign rotation_real_rows = {34'(signed'(x_target[15:0])) << 13, pivot_imag_by_imag, pivot_real_by_real};
+  assign rotation_imag_rows = {34'(signed'(x_target[31:16])) << 13, pivot_imag_by_real, pivot_real_by_imag};
+
+  qrd_engine_csa_tree #(
+    .WIDTH  (34),
+    .INPUTS (19),
+    .OUTPUTS(4)
+  ) u_rotation_real_tree (
+    .rows_in (rotation_real_rows),
+    .rows_out(rotation_real_tree)
+  );
+
+  qrd_engine_csa_tree #(
+    .WIDTH  (34),
+    .INPUTS (19),
+    .OUTPUTS(4)
+  ) u_rotation_imag_tree (
+    .rows_in (rotation_imag_rows),
+    .rows_out(rotation_imag_tree)
+  );
+
+  logic [3:0][33:0] rotation_real_q;
+  logic [3:0][33:0] rotation_imag_q;
+
+  always_ff @(posedge clk) begin
+    rotation_real_q <= rotation_real_tree;
+    rotation_imag_q <= rotation_imag_tree;
+  end
+
+  // Resolve and shift the rotation sums
+  logic [1:0][33:0] rotation_real_final;
+  logic [1:0][33:0] rotation_imag_final;
+  logic [33:0] rotation_real_sum;
+  logic [33:0] rotation_imag_sum;
+  logic [20:0] rotation_real_q2;
+  logic [20:0] rotation_imag_q2;
+
+  qrd_engine_csa_tree #(
+    .WIDTH  (34),
+    .INPUTS (4),
+    .OUTPUTS(2)
+  ) u_rotation_real_final (
+    .rows_in (rotation_real_q),
+    .rows_out(rotation_real_final)
+  );
+
+  qrd_engine_csa_tree #(
+    .WIDTH  (34),
+    .INPUTS (4),
+    .OUTPUTS(2)
+  ) u_rotation_imag_final (
+    .rows_in (rotation_imag_q),
+    .rows_out(rotation_imag_final)
+  );
+
+  assign rotation_real_sum = rotation_real_final[0] + rotation_real_final[1];
+  assign rotation_imag_sum = rotation_imag_final[0] + rotation_imag_final[1];
+
+  always_ff @(posedge clk) begin
+    rotation_real_q2 <= rotation_real_sum[33:13];
+    rotation_imag_q2 <= rotation_imag_sum[33:13];
+  end
+
+  // Saturate x_j'
+  always_ff @(posedge clk) begin
+    x_new <= {saturate(rotation_imag_q2), saturate(rotation_real_q2)};
+  end
+
+  // Update: R' = R + rnd(s x_j', 15), formed as (R 2^15 + 2^14 + s x_j') >> 15 with the
+  // addend rows from the engine; the boundary cell uses the same sums for g conj(x_i)
+  logic [8:0][35:0] real_by_real;
+  logic [8:0][35:0] imag_by_imag;
+  logic [8:0][35:0] real_by_imag;
+  logic [8:0][35:0] imag_by_real;
+  logic [18:0][35:0] update_real_rows;
+  logic [18:0][35:0] update_imag_rows;
+  logic [3:0][35:0] update_real_tree;
+  logic [3:0][35:0] update_imag_tree;
+
+  qrd_engine_booth #(
+    .MULTIPLICAND_BITS(20),
+    .MULTIPLIER_BITS  (16),
+    .WIDTH            (36)
+  ) u_real_by_real (
+    .multiplicand(scale_real),
+    .multiplier  (vector[15:0]),
+    .rows        (real_by_real)
+  );
+
+  qrd_engine_booth #(
+    .MULTIPLICAND_BITS(20),
+    .MULTIPLIER_BITS  (16),
+    .WIDTH            (36),
+    .NEGATE           (1'b1)
+  ) u_imag_by_imag (
+    .multiplicand(scale_imag),
+    .multiplier  (vector[31:16]),
+    .rows        (imag_by_imag)
+  );
+
+  qrd_engine_booth #(
+    .MULTIPLICAND_BITS(20),
+    .MULTIPLIER_BITS  (16),
+    .WIDTH            (36)
+  ) u_real_by_imag (
+    .multiplicand(scale_real),
+    .multiplier  (vector[31:16]),
+    .rows        (real_by_imag)
+  );
+
+  qrd_engine_booth #(
+    .MULTIPLICAND_BITS(20),
+    .MULTIPLIER_BITS  (16),
+    .WIDTH            (36)
+  ) u_imag_by_real (
+    .multiplicand(scale_imag),
+    .multiplier  (vector[15:0]),
+    .rows        (imag_by_real)
+  );
+
+  assign update_real_rows = {addend_real, imag_by_imag, real_by_real};
+  assign update_imag_rows = {addend_imag, imag_by_real, real_by_imag};
+
+  qrd_engine_csa_tree #(
+    .WIDTH  (36),
+    .INPUTS (19),
+    .OUTPUTS(4)
+  ) u_update_real_tree (
+    .rows_in (update_real_rows),
+    .rows_out(update_real_tree)
+  );
+
+  qrd_engine_csa_tree #(
+    .WIDTH  (36),
+    .INPUTS (19),
+    .OUTPUTS(4)
+  ) u_update_imag_tree (
+    .rows_in (update_imag_rows),
+    .rows_out(update_imag_tree)
+  );
+
+  logic [3:0][35:0] update_real_q;
+  logic [3:0][35:0] update_imag_q;
+
+  always_ff @(posedge clk) begin
+    update_real_q <= update_real_tree;
+    update_imag_q <= update_imag_tree;
+  end
+
+  // Resolve the update sums
+  logic [1:0][35:0] update_real_final;
+  logic [1:0][35:0] update_imag_final;
+
+  qrd_engine_csa_tree #(
+    .WIDTH  (36),
+    .INPUTS (4),
+    .OUTPUTS(2)
+  ) u_update_real_final (
+    .rows_in (update_real_q),
+    .rows_out(update_real_final)
+  );
+
+  qrd_engine_csa_tree #(
+    .WIDTH  (36),
+    .INPUTS (4),
+    .OUTPUTS(2)
+  ) u_update_imag_final (
+    .rows_in (update_imag_q),
+    .rows_out(update_imag_final)
+  );
+
+  always_ff @(posedge clk) begin
+    sum_real <= update_real_final[0] + update_real_final[1];
+    sum_imag <= update_imag_final[0] + update_imag_final[1];
+  end
+
+  // Saturate R'
+  always_ff @(posedge clk) begin
+    entry_new <= {saturate(sum_imag[35:15]), saturate(sum_real[35:15])};
+  end
+
+endmodule
