@@ -206,8 +206,8 @@ An engine holds ``CONTEXTS_IN_FLIGHT`` context slots (3 to 6, set in
 ``qrd_pkg``). A slot holds one job: its context, k, job type, x vector,
 delta, s and progress. Each engine also has one shadow sample set per bank,
 which takes a dispatched job (context, k, job type and nine samples) while the
-slots are busy. A shadow job moves into a slot when no slot of the engine is
-still issuing reads to that bank and a slot can take it. It then issues its
+slots are busy. A shadow job moves into a slot when no slot of the engine
+still has reads or init slots to issue for that bank and a slot can take it. It then issues its
 first read in the next valid slot of its bank, so jobs of one bank follow each
 other without a gap. The engine reports the move on ``disp_taken``, which frees
 the shadow for the next dispatch.
@@ -306,8 +306,11 @@ Readout steals
 --------------
 
 The readout port owns no slot. When ``qrd_backsub`` has a word to read in bank
-b, the crossbar gives it the next cycle of bank b, and drops ``slot_valid`` of
-the engine that owns that cycle. Every cycle of a bank has an owner, so the
+b, the crossbar gives it the first cycle of bank b whose ``slot_valid`` has not
+yet been driven, and drops ``slot_valid`` of the engine that owns that cycle.
+Because ``slot_valid`` is driven two cycles ahead and registered, that cycle
+is three cycles after the readout's request, and the readout's data arrive
+nine cycles after it. Every cycle of a bank has an owner, so the
 readout reads one word per cycle and a 36-word solve reads in 36 cycles plus
 the few idle cycles that back-substitution inserts. The engine skips the
 stolen slot, and its write slot 20 cycles later stays empty. A stolen slot
@@ -516,7 +519,4 @@ and ``south_`` pins on the south spine, and plain channels of at most 40 um
 between them. Snapshot pins are on the west edge between the macro rows and
 weight pins on the east edge.
 
-Verification hooks
-==================
-
-.. note:: Filled in with the test plan.
+.. include:: model_checking.rst
