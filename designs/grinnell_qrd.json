@@ -8,8 +8,9 @@
     "rtl/qrd_backsub_tree.sv",
     "rtl/qrd_clock_gate.sv",
     "rtl/qrd_backsub.sv",
-    "rtl/qrd_engine_booth.sv",
+    "rtl/qrd_engine_adder.sv",
     "rtl/qrd_engine_csa_tree.sv",
+    "rtl/qrd_engine_product.sv",
     "rtl/qrd_recip.sv",
     "rtl/qrd_boundary_cell.sv",
     "rtl/qrd_engine_shadow.sv",
@@ -46,7 +47,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": null,
+    "seconds": 11,
     "plusargs": [
       "+test=workload",
       "+test=reset_beats",
@@ -56,7 +57,8 @@
       "+test=short_frames",
       "+test=solve_storm",
       "+test=backpressure",
-      "+test=corners"
+      "+test=corners",
+      "+test=round_robin"
     ]
   },
   "spec": "doc/specification.rst",

@@ -436,6 +436,16 @@ def ordering():
     stream = Stream()
     sources = {c: Source(2004, c) for c in range(qm.CONTEXTS)}
 
+    # Configure again in the next frame while the first configure waits behind the reset init
+    first = stream.configure(38, 6)
+    stream.snapshot(38, sources[38].next())
+    stream.end_of_frame()
+    stream.expect_change(first, qm.configure_beats(38, 5, 0), "k of a configure waiting behind the reset init")
+    stream.configure(38, 5)
+    stream.snapshot(38, sources[38].next())
+    stream.solve(38)
+    stream.end_of_frame()
+
     # Solves before any snapshot see the init state
     for context in (5, 17, 39):
         stream.expect_zero(context)
@@ -447,6 +457,19 @@ def ordering():
         for context in range(2, 9):
             stream.snapshot(context, sources[context].next())
         stream.end_of_frame()
+
+    # Configure again while the first configure waits behind an init that waits for an update
+    for context in range(2, 10):
+        stream.snapshot(context, sources[context].next())
+    stream.end_of_frame()
+    first = stream.configure(9, 7, 1)
+    stream.snapshot(9, sources[9].next())
+    stream.end_of_frame()
+    stream.expect_change(first, qm.configure_beats(9, 5, 1), "k of a configure waiting behind a busy context")
+    stream.configure(9, 5)
+    stream.snapshot(9, sources[9].next())
+    stream.solve(9)
+    stream.end_of_frame()
 
     # Solve right after configure with init
     stream.expect_zero(2)
@@ -506,6 +529,16 @@ def ordering():
         stream.solve(context)
     stream.end_of_frame()
     stream.end_of_frame(63)
+
+    # Repeat every solve after a solve of another context, which must still close the frame
+    for context in range(qm.CONTEXTS):
+        stream.snapshot(context, sources[context].next())
+    stream.end_of_frame()
+    for context in range(qm.CONTEXTS):
+        stream.solve(context)
+        stream.solve((context + 1) % qm.CONTEXTS)
+        stream.solve(context)
+    stream.end_of_frame()
     return stream
 
 
@@ -589,12 +622,38 @@ def corners():
             return tiny(2) + full_scale(qm.SAMPLES - 2)
         return [(int(v), int(w)) for v, w in generator.integers(-2048, 2048, (qm.SAMPLES, 2))]
 
+    # Drive R_0j to -4 with a small antenna 0, then push every x'_j of row 0 past a limit
+    # with a full-scale snapshot. Twelve such contexts keep all four engines busy.
+    kicked = {c: 4 + c % 4 for c in range(4, 16)}
+    kick_noise = np.random.default_rng(2010)
+
+    def steady():
+        signs = kick_noise.choice([-1, 1], 2)
+        pivot = [(int(signs[0]) * 400, int(signs[1]) * 400)]
+        noise = kick_noise.integers(-60, 61, (qm.SAMPLES - 1, 2))
+        return pivot + [(-int(signs[0]) * 1900 + int(a), -int(signs[1]) * 1900 + int(b)) for a, b in noise]
+
+    def kick(count):
+        value = 2047 if count % 2 == 0 else -2048
+        return [(value, value)] * qm.SAMPLES
+
     for context, k in contexts.items():
         stream.configure(context, k, 1)
     for frame in range(48):
         for position, context in enumerate(contexts):
             stream.snapshot(context, pattern(context, frame))
             if frame % 8 == position % 8:
+                stream.solve(context)
+        for context, k in kicked.items():
+            step = frame - context % 3
+            if step < 0 or frame >= 24:
+                continue
+            if step % 3 == 0:
+                stream.configure(context, k, 1)
+            if step % 3 < 2:
+                stream.snapshot(context, steady())
+            else:
+                stream.snapshot(context, kick(step // 3))
                 stream.solve(context)
         stream.end_of_frame()
     for context in contexts:
@@ -617,6 +676,43 @@ def backpressure():
     return stream
 
 
+def round_robin():
+    stream = Stream()
+    sources = [Source(2009, c) for c in range(qm.CONTEXTS)]
+
+    # Place every two contexts of a block of eight next to each other in one set
+    spacings = []
+    for step in range(1, 8):
+        for start in range(step):
+            members = list(range(start, 8, step))
+            if len(members) > 1:
+                spacings.append(members)
+
+    def sets():
+        for members in spacings:
+            for block in range(qm.CONTEXTS // 8):
+                chosen = [8 * block + m for m in members]
+                # Start the sets of block 0 with context 0, so that the others follow an earlier grant
+                if block == 0 and chosen[0] != 0:
+                    chosen = [0] + chosen
+                yield chosen
+
+    # Send the snapshot sets, each followed by empty frames that let its updates finish
+    for chosen in sets():
+        for context in chosen:
+            stream.snapshot(context, sources[context].next())
+        stream.end_of_frame()
+        for _ in range(14):
+            stream.end_of_frame()
+
+    # Send the solve sets
+    for chosen in sets():
+        for context in chosen:
+            stream.solve(context)
+        stream.end_of_frame()
+    return stream
+
+
 SCENARIOS = {
     "workload": workload,
     "reset": reset_traffic,
@@ -626,9 +722,49 @@ SCENARIOS = {
     "solve_storm": solve_storm,
     "corners": corners,
     "backpressure": backpressure,
+    "round_robin": round_robin,
 }
 
 CORNER_EVENTS = ("s saturation", "x' saturation", "R' saturation", "w saturation")
+WRAPPED_LIMITS = (("x' saturation", 1), ("x' saturation", -1), ("R' saturation", 1), ("R' saturation", -1))
+
+
+def run_internal_limits(beats, wrap=None):
+    """Run the beats and count the internal-cell values beyond each limit.
+
+    With wrap set to one (event, sign) pair, that limit wraps instead of clamping.
+    """
+    clamp = qm.sat_counted
+    beyond = collections.Counter()
+
+    def counting(value, width, events, name):
+        top = 1 << (width - 1)
+        sign = 1 if value >= top else -1 if value < -top else 0
+        if sign:
+            beyond[(name, sign)] += 1
+            if (name, sign) == wrap:
+                return (value + top) % (2 * top) - top
+        return clamp(value, width, events, name)
+
+    qm.sat_counted = counting
+    try:
+        output, _ = qm.run_beats(beats)
+    finally:
+        qm.sat_counted = clamp
+    return output, beyond
+
+
+def check_limits(name, stream, output):
+    """Fail unless each limit is reached and wrapping there would change the weights."""
+    _, beyond = run_internal_limits(stream.beats)
+    for event, sign in WRAPPED_LIMITS:
+        limit = f"{event.split()[0]} {'+4' if sign > 0 else '-4'}"
+        if not beyond[(event, sign)]:
+            raise SystemExit(f"{name}: {limit} is never reached")
+        wrapped, _ = run_internal_limits(stream.beats, (event, sign))
+        if wrapped == output:
+            raise SystemExit(f"{name}: wrapping at {limit} leaves the weights unchanged")
+        print(f"  {limit}: reached {beyond[(event, sign)]} times, and wrapping there changes the weights")
 
 
 def check_stream(name, stream, output):
@@ -664,6 +800,7 @@ def write_scenario(name, stream):
         missing = [event for event in CORNER_EVENTS if not events[event]]
         if missing:
             raise SystemExit(f"corners: not reached: {', '.join(missing)}")
+        check_limits(name, stream, output)
     write_lines(f"{name}.snap.hex", [qm.format_snap_line(*beat) for beat in stream.beats])
     write_lines(f"{name}.wgt.hex", [qm.format_weight_line(*beat) for beat in output])
     write_lines(f"{name}.len.hex", [f"{value:08x}" for value in (len(stream.beats), len(output), updates)])

@@ -17,42 +17,21 @@ module qrd_boundary_cell (
 );
 
   // x_i is final two cycles before d_i arrives, so the power starts early
-  logic [8:0][32:0] square_real_rows;
-  logic [8:0][32:0] square_imag_rows;
-  logic [17:0][32:0] power_rows;
-  logic [3:0][32:0] power_tree;
-  logic [3:0][32:0] power_q;
+  logic [2:0][32:0] power_tree;
+  logic [2:0][32:0] power_q;
 
-  qrd_engine_booth #(
+  qrd_engine_product #(
     .MULTIPLICAND_BITS(16),
     .MULTIPLIER_BITS  (16),
+    .PRODUCTS         (2),
     .WIDTH            (33),
-    .OFFSET           (33'd8)
-  ) u_square_real (
-    .multiplicand(x[15:0]),
-    .multiplier  (x[15:0]),
-    .rows        (square_real_rows)
-  );
-
-  qrd_engine_booth #(
-    .MULTIPLICAND_BITS(16),
-    .MULTIPLIER_BITS  (16),
-    .WIDTH            (33)
-  ) u_square_imag (
-    .multiplicand(x[31:16]),
-    .multiplier  (x[31:16]),
-    .rows        (square_imag_rows)
-  );
-
-  assign power_rows = {square_imag_rows, square_real_rows};
-
-  qrd_engine_csa_tree #(
-    .WIDTH  (33),
-    .INPUTS (18),
-    .OUTPUTS(4)
-  ) u_power_tree (
-    .rows_in (power_rows),
-    .rows_out(power_tree)
+    .OFFSET           (33'd8),
+    .OUTPUTS          (3)
+  ) u_power (
+    .multiplicand(x),
+    .multiplier  (x),
+    .extra       (1'b0),
+    .rows        (power_tree)
   );
 
   always_ff @(posedge clk) begin
@@ -66,64 +45,73 @@ module qrd_boundary_cell (
 
   qrd_engine_csa_tree #(
     .WIDTH  (33),
-    .INPUTS (4),
+    .INPUTS (3),
     .OUTPUTS(2)
   ) u_power_final (
     .rows_in (power_q),
     .rows_out(power_final)
   );
 
-  assign power_sum = power_final[0] + power_final[1];
+  qrd_engine_adder #(
+    .WIDTH(33)
+  ) u_power_adder (
+    .a       (power_final[0]),
+    .b       (power_final[1]),
+    .carry_in(1'b0),
+    .sum     (power_sum)
+  );
 
   always_ff @(posedge clk) begin
     power_rounded_q <= power_sum[31:4];
   end
 
-  // Form lambda d + delta pr in carry-save form
+  // Form lambda d + delta pr in carry-save form, subtracting d >> k as its
+  // complement with the +1 at bit 23 in the constant row
   logic [31:0] d_shifted;
-  logic [31:0] decayed;
-  logic [13:0][56:0] update_product_rows;
-  logic [15:0][56:0] update_rows;
   logic [2:0][56:0] update_tree;
   logic [2:0][56:0] update_q;
-  logic [31:0] decayed_q;
+  logic [31:0] d_q;
+  logic [31:0] d_shifted_q;
 
   assign d_shifted = d >> (3'd4 + 3'(k));
-  assign decayed = d - d_shifted;
 
-  qrd_engine_booth #(
+  qrd_engine_product #(
     .MULTIPLICAND_BITS(29),
     .MULTIPLIER_BITS  (25),
+    .EXTRA_ROWS       (2),
+    .EXTRA_BITS       (34),
+    .EXTRA_SHIFT      (23),
     .WIDTH            (57),
-    .OFFSET           ((57'd1 << 23) | (57'd1 << 22))
-  ) u_update_product (
+    .OFFSET           ((57'd1 << 23) | (57'd1 << 22)),
+    .OUTPUTS          (3)
+  ) u_update (
     .multiplicand({1'b0, power_rounded_q}),
     .multiplier  ({1'b0, delta}),
-    .rows        (update_product_rows)
-  );
-
-  // Subtract d >> k as its complement, with the +1 at bit 23 in the Booth constant
-  assign update_rows = {{~{2'b00, d_shifted}, 23'd0}, {2'b00, d, 23'd0}, update_product_rows};
-
-  qrd_engine_csa_tree #(
-    .WIDTH  (57),
-    .INPUTS (16),
-    .OUTPUTS(3)
-  ) u_update_tree (
-    .rows_in (update_rows),
-    .rows_out(update_tree)
+    .extra       ({{2'b11, ~d_shifted}, {2'b00, d}}),
+    .rows        (update_tree)
   );
 
   always_ff @(posedge clk) begin
     update_q <= update_tree;
-    decayed_q <= decayed;
+    d_q <= d;
+    d_shifted_q <= d_shifted;
   end
 
-  // Resolve d' before saturation
+  // Resolve d' before saturation, and lambda d on its own for lq
   logic [1:0][56:0] update_final;
   logic [56:0] update_sum;
   logic [32:0] d_new_wide_q;
+  logic [31:0] decayed;
   logic [31:0] decayed_late_q;
+
+  qrd_engine_adder #(
+    .WIDTH(32)
+  ) u_decay_adder (
+    .a       (d_q),
+    .b       (~d_shifted_q),
+    .carry_in(1'b1),
+    .sum     (decayed)
+  );
 
   qrd_engine_csa_tree #(
     .WIDTH  (57),
@@ -134,11 +122,18 @@ module qrd_boundary_cell (
     .rows_out(update_final)
   );
 
-  assign update_sum = update_final[0] + update_final[1];
+  qrd_engine_adder #(
+    .WIDTH(57)
+  ) u_update_adder (
+    .a       (update_final[0]),
+    .b       (update_final[1]),
+    .carry_in(1'b0),
+    .sum     (update_sum)
+  );
 
   always_ff @(posedge clk) begin
     d_new_wide_q <= update_sum[55:23];
-    decayed_late_q <= decayed_q;
+    decayed_late_q <= decayed;
   end
 
   // Saturate d', then normalize it
@@ -192,28 +187,20 @@ module qrd_boundary_cell (
   );
 
   // Form g = rnd(delta r, 23)
-  logic [10:0][43:0] gain_rows;
   logic [2:0][43:0] gain_tree;
   logic [2:0][43:0] gain_q;
 
-  qrd_engine_booth #(
+  qrd_engine_product #(
     .MULTIPLICAND_BITS(25),
     .MULTIPLIER_BITS  (20),
     .WIDTH            (44),
-    .OFFSET           (44'd1 << 22)
-  ) u_gain_product (
+    .OFFSET           (44'd1 << 22),
+    .OUTPUTS          (3)
+  ) u_gain (
     .multiplicand({1'b0, delta_late}),
     .multiplier  ({1'b0, reciprocal}),
-    .rows        (gain_rows)
-  );
-
-  qrd_engine_csa_tree #(
-    .WIDTH  (44),
-    .INPUTS (11),
-    .OUTPUTS(3)
-  ) u_gain_tree (
-    .rows_in (gain_rows),
-    .rows_out(gain_tree)
+    .extra       (1'b0),
+    .rows        (gain_tree)
   );
 
   always_ff @(posedge clk) begin
@@ -233,17 +220,22 @@ module qrd_boundary_cell (
     .rows_out(gain_final)
   );
 
-  assign gain_sum = gain_final[0] + gain_final[1];
+  qrd_engine_adder #(
+    .WIDTH(44)
+  ) u_gain_adder (
+    .a       (gain_final[0]),
+    .b       (gain_final[1]),
+    .carry_in(1'b0),
+    .sum     (gain_sum)
+  );
 
   always_ff @(posedge clk) begin
     gain_value_q <= gain_sum[41:23];
   end
 
   // The internal cell forms g x_r and -g x_q with the rounding below, g lq is formed here
-  logic [9:0][35:0] scale_rows;
-  logic [2:0][35:0] scale_tree;
-  logic [2:0][35:0] scale_q;
-  logic [1:0][35:0] scale_final;
+  logic [1:0][35:0] scale_tree;
+  logic [1:0][35:0] scale_q;
   logic [35:0] scale_sum_q;
 
   assign gain = gain_value_q;
@@ -251,41 +243,36 @@ module qrd_boundary_cell (
   // shr(v, 25 - lz) rounds at bit 24 - lz, and only for lz up to 24
   assign rounding = (shift_pipe[8] <= 5'd24) ? (36'd1 << (5'd24 - shift_pipe[8])) : 36'd0;
 
-  qrd_engine_booth #(
+  qrd_engine_product #(
     .MULTIPLICAND_BITS(20),
     .MULTIPLIER_BITS  (17),
     .WIDTH            (36),
-    .OFFSET           (36'd1 << 9)
+    .OFFSET           (36'd1 << 9),
+    .OUTPUTS          (2)
   ) u_scale (
     .multiplicand({1'b0, gain_value_q}),
     .multiplier  ({1'b0, decayed_top_pipe[8]}),
-    .rows        (scale_rows)
-  );
-
-  qrd_engine_csa_tree #(
-    .WIDTH  (36),
-    .INPUTS (10),
-    .OUTPUTS(3)
-  ) u_scale_tree (
-    .rows_in (scale_rows),
-    .rows_out(scale_tree)
+    .extra       (1'b0),
+    .rows        (scale_tree)
   );
 
   always_ff @(posedge clk) begin
     scale_q <= scale_tree;
   end
 
-  qrd_engine_csa_tree #(
-    .WIDTH  (36),
-    .INPUTS (3),
-    .OUTPUTS(2)
-  ) u_scale_final (
-    .rows_in (scale_q),
-    .rows_out(scale_final)
+  logic [35:0] scale_sum;
+
+  qrd_engine_adder #(
+    .WIDTH(36)
+  ) u_scale_adder (
+    .a       (scale_q[0]),
+    .b       (scale_q[1]),
+    .carry_in(1'b0),
+    .sum     (scale_sum)
   );
 
   always_ff @(posedge clk) begin
-    scale_sum_q <= scale_final[0] + scale_final[1];
+    scale_sum_q <= scale_sum;
   end
 
   // Shift by 25 - lz, which is a left shift of up to six bits for lz above 25

@@ -385,7 +385,12 @@ module qrd_engine
   logic [35:0] product_real;
   logic [35:0] product_imag;
 
-  assign delta_early = (op[ARRIVAL].row == 3'd0) ? DELTA_ONE : slot_delta[op[ARRIVAL].slot];
+  // Read delta a cycle early to keep the slot select out of the t-tree stage. delta_i+1
+  // reaches the slot 11 cycles after d_i, one cycle before the next d can arrive.
+  always_ff @(posedge clk) begin
+    delta_early <= (op[ARRIVAL-1].row == 3'd0) ? DELTA_ONE : slot_delta[op[ARRIVAL-1].slot];
+  end
+
   assign delta_late = (op[ARRIVAL+6].row == 3'd0) ? DELTA_ONE : slot_delta[op[ARRIVAL+6].slot];
 
   qrd_boundary_cell u_boundary (
@@ -433,7 +438,8 @@ module qrd_engine
     end
   end
 
-  // Read s_i for the update of R
+  // Read s_i for the update of R. s_i reaches the slot 11 cycles after d_i arrives,
+  // which is the cycle R_i,i+1 reads it when no slot is stolen in between.
   logic [35:0] slot_s_q;
 
   always_ff @(posedge clk) begin
@@ -492,7 +498,7 @@ module qrd_engine
     write_data[ARRIVAL+13] <= write_data[ARRIVAL+12];
   end
 
-  // Write requests and completion
+  // The last word of context c is at 44 (c div 4) + 43, which gives back c
   function automatic logic [3:0] bank_index(input logic [8:0] last_addr);
     logic [3:0] index;
     index = 4'd0;
@@ -504,6 +510,7 @@ module qrd_engine
     return index;
   endfunction
 
+  // Write requests and completion
   localparam int LAST = STAGES - 1;
 
   logic write_north;

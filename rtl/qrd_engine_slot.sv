@@ -14,7 +14,7 @@ module qrd_engine_slot (
   output logic [23:0] delta
 );
 
-  // x_1 to x_8 after each row; row 0 reads its samples from the shadow set
+  // x_1 to x_8 after each row, since row 0 reads its samples from the shadow set
   for (genvar index = 1; index <= 8; index++) begin : g_element
     logic gclk;
     logic [31:0] value;

@@ -28,79 +28,45 @@ module qrd_internal_cell (
 
   // Rotation: x_j' = x_j - rnd(x_i R, 13), formed as (x_j 2^13 - x_i R + 4095) >> 13,
   // with 4095 in a Booth constant
-  logic [8:0][33:0] pivot_real_by_real;
-  logic [8:0][33:0] pivot_imag_by_imag;
-  logic [8:0][33:0] pivot_real_by_imag;
-  logic [8:0][33:0] pivot_imag_by_real;
-  logic [18:0][33:0] rotation_real_rows;
-  logic [18:0][33:0] rotation_imag_rows;
   logic [3:0][33:0] rotation_real_tree;
   logic [3:0][33:0] rotation_imag_tree;
 
-  qrd_engine_booth #(
+  qrd_engine_product #(
     .MULTIPLICAND_BITS(16),
     .MULTIPLIER_BITS  (16),
+    .PRODUCTS         (2),
+    .NEGATE           (2'b01),
+    .EXTRA_ROWS       (1),
+    .EXTRA_BITS       (16),
+    .EXTRA_SHIFT      (13),
+    .EXTRA_SIGNED     (1'b1),
     .WIDTH            (34),
-    .NEGATE           (1'b1),
-    .OFFSET           (34'h0fff)
-  ) u_pivot_real_by_real (
-    .multiplicand(entry[15:0]),
-    .multiplier  (x_pivot[15:0]),
-    .rows        (pivot_real_by_real)
+    .OFFSET           (34'h0fff),
+    .OUTPUTS          (4)
+  ) u_rotation_real (
+    .multiplicand(entry),
+    .multiplier  (x_pivot),
+    .extra       (x_target[15:0]),
+    .rows        (rotation_real_tree)
   );
 
-  qrd_engine_booth #(
+  qrd_engine_product #(
     .MULTIPLICAND_BITS(16),
     .MULTIPLIER_BITS  (16),
-    .WIDTH            (34)
-  ) u_pivot_imag_by_imag (
-    .multiplicand(entry[31:16]),
-    .multiplier  (x_pivot[31:16]),
-    .rows        (pivot_imag_by_imag)
-  );
-
-  qrd_engine_booth #(
-    .MULTIPLICAND_BITS(16),
-    .MULTIPLIER_BITS  (16),
+    .PRODUCTS         (2),
+    .NEGATE           (2'b11),
+    .EXTRA_ROWS       (1),
+    .EXTRA_BITS       (16),
+    .EXTRA_SHIFT      (13),
+    .EXTRA_SIGNED     (1'b1),
     .WIDTH            (34),
-    .NEGATE           (1'b1),
-    .OFFSET           (34'h0fff)
-  ) u_pivot_real_by_imag (
-    .multiplicand(entry[31:16]),
-    .multiplier  (x_pivot[15:0]),
-    .rows        (pivot_real_by_imag)
-  );
-
-  qrd_engine_booth #(
-    .MULTIPLICAND_BITS(16),
-    .MULTIPLIER_BITS  (16),
-    .WIDTH            (34),
-    .NEGATE           (1'b1)
-  ) u_pivot_imag_by_real (
-    .multiplicand(entry[15:0]),
-    .multiplier  (x_pivot[31:16]),
-    .rows        (pivot_imag_by_real)
-  );
-
-  assign rotation_real_rows = {34'(signed'(x_target[15:0])) << 13, pivot_imag_by_imag, pivot_real_by_real};
-  assign rotation_imag_rows = {34'(signed'(x_target[31:16])) << 13, pivot_imag_by_real, pivot_real_by_imag};
-
-  qrd_engine_csa_tree #(
-    .WIDTH  (34),
-    .INPUTS (19),
-    .OUTPUTS(4)
-  ) u_rotation_real_tree (
-    .rows_in (rotation_real_rows),
-    .rows_out(rotation_real_tree)
-  );
-
-  qrd_engine_csa_tree #(
-    .WIDTH  (34),
-    .INPUTS (19),
-    .OUTPUTS(4)
-  ) u_rotation_imag_tree (
-    .rows_in (rotation_imag_rows),
-    .rows_out(rotation_imag_tree)
+    .OFFSET           (34'h0fff),
+    .OUTPUTS          (4)
+  ) u_rotation_imag (
+    .multiplicand({entry[15:0], entry[31:16]}),
+    .multiplier  (x_pivot),
+    .extra       (x_target[31:16]),
+    .rows        (rotation_imag_tree)
   );
 
   logic [3:0][33:0] rotation_real_q;
@@ -137,8 +103,23 @@ module qrd_internal_cell (
     .rows_out(rotation_imag_final)
   );
 
-  assign rotation_real_sum = rotation_real_final[0] + rotation_real_final[1];
-  assign rotation_imag_sum = rotation_imag_final[0] + rotation_imag_final[1];
+  qrd_engine_adder #(
+    .WIDTH(34)
+  ) u_rotation_real_adder (
+    .a       (rotation_real_final[0]),
+    .b       (rotation_real_final[1]),
+    .carry_in(1'b0),
+    .sum     (rotation_real_sum)
+  );
+
+  qrd_engine_adder #(
+    .WIDTH(34)
+  ) u_rotation_imag_adder (
+    .a       (rotation_imag_final[0]),
+    .b       (rotation_imag_final[1]),
+    .carry_in(1'b0),
+    .sum     (rotation_imag_sum)
+  );
 
   always_ff @(posedge clk) begin
     rotation_real_q2 <= rotation_real_sum[33:13];
@@ -151,76 +132,39 @@ module qrd_internal_cell (
   end
 
   // Update: R' = R + rnd(s x_j', 15), formed as (R 2^15 + 2^14 + s x_j') >> 15 with the
-  // addend rows from the engine; the boundary cell uses the same sums for g conj(x_i)
-  logic [8:0][35:0] real_by_real;
-  logic [8:0][35:0] imag_by_imag;
-  logic [8:0][35:0] real_by_imag;
-  logic [8:0][35:0] imag_by_real;
-  logic [18:0][35:0] update_real_rows;
-  logic [18:0][35:0] update_imag_rows;
+  // addend rows from the engine. The boundary cell uses the same sums for g conj(x_i).
   logic [3:0][35:0] update_real_tree;
   logic [3:0][35:0] update_imag_tree;
 
-  qrd_engine_booth #(
+  qrd_engine_product #(
     .MULTIPLICAND_BITS(20),
     .MULTIPLIER_BITS  (16),
-    .WIDTH            (36)
-  ) u_real_by_real (
-    .multiplicand(scale_real),
-    .multiplier  (vector[15:0]),
-    .rows        (real_by_real)
-  );
-
-  qrd_engine_booth #(
-    .MULTIPLICAND_BITS(20),
-    .MULTIPLIER_BITS  (16),
+    .PRODUCTS         (2),
+    .NEGATE           (2'b10),
+    .EXTRA_ROWS       (1),
+    .EXTRA_BITS       (36),
     .WIDTH            (36),
-    .NEGATE           (1'b1)
-  ) u_imag_by_imag (
-    .multiplicand(scale_imag),
-    .multiplier  (vector[31:16]),
-    .rows        (imag_by_imag)
+    .OUTPUTS          (4)
+  ) u_update_real (
+    .multiplicand({scale_imag, scale_real}),
+    .multiplier  (vector),
+    .extra       (addend_real),
+    .rows        (update_real_tree)
   );
 
-  qrd_engine_booth #(
+  qrd_engine_product #(
     .MULTIPLICAND_BITS(20),
     .MULTIPLIER_BITS  (16),
-    .WIDTH            (36)
-  ) u_real_by_imag (
-    .multiplicand(scale_real),
-    .multiplier  (vector[31:16]),
-    .rows        (real_by_imag)
-  );
-
-  qrd_engine_booth #(
-    .MULTIPLICAND_BITS(20),
-    .MULTIPLIER_BITS  (16),
-    .WIDTH            (36)
-  ) u_imag_by_real (
-    .multiplicand(scale_imag),
-    .multiplier  (vector[15:0]),
-    .rows        (imag_by_real)
-  );
-
-  assign update_real_rows = {addend_real, imag_by_imag, real_by_real};
-  assign update_imag_rows = {addend_imag, imag_by_real, real_by_imag};
-
-  qrd_engine_csa_tree #(
-    .WIDTH  (36),
-    .INPUTS (19),
-    .OUTPUTS(4)
-  ) u_update_real_tree (
-    .rows_in (update_real_rows),
-    .rows_out(update_real_tree)
-  );
-
-  qrd_engine_csa_tree #(
-    .WIDTH  (36),
-    .INPUTS (19),
-    .OUTPUTS(4)
-  ) u_update_imag_tree (
-    .rows_in (update_imag_rows),
-    .rows_out(update_imag_tree)
+    .PRODUCTS         (2),
+    .EXTRA_ROWS       (1),
+    .EXTRA_BITS       (36),
+    .WIDTH            (36),
+    .OUTPUTS          (4)
+  ) u_update_imag (
+    .multiplicand({scale_imag, scale_real}),
+    .multiplier  ({vector[15:0], vector[31:16]}),
+    .extra       (addend_imag),
+    .rows        (update_imag_tree)
   );
 
   logic [3:0][35:0] update_real_q;
@@ -253,9 +197,30 @@ module qrd_internal_cell (
     .rows_out(update_imag_final)
   );
 
+  logic [35:0] update_real_sum;
+  logic [35:0] update_imag_sum;
+
+  qrd_engine_adder #(
+    .WIDTH(36)
+  ) u_update_real_adder (
+    .a       (update_real_final[0]),
+    .b       (update_real_final[1]),
+    .carry_in(1'b0),
+    .sum     (update_real_sum)
+  );
+
+  qrd_engine_adder #(
+    .WIDTH(36)
+  ) u_update_imag_adder (
+    .a       (update_imag_final[0]),
+    .b       (update_imag_final[1]),
+    .carry_in(1'b0),
+    .sum     (update_imag_sum)
+  );
+
   always_ff @(posedge clk) begin
-    sum_real <= update_real_final[0] + update_real_final[1];
-    sum_imag <= update_imag_final[0] + update_imag_final[1];
+    sum_real <= update_real_sum;
+    sum_imag <= update_imag_sum;
   end
 
   // Saturate R'

@@ -42,32 +42,24 @@ module qrd_recip (
   end
 
   // Newton step sd * (2^26 - mq * sd) written as sd * 2^26 - mq * sd^2
-  logic [9:0][37:0] product_rows;
-  logic [10:0][37:0] newton_rows;
   logic [2:0][37:0] newton_tree;
   logic [2:0][37:0] newton_q;
 
-  qrd_engine_booth #(
+  qrd_engine_product #(
     .MULTIPLICAND_BITS(21),
     .MULTIPLIER_BITS  (17),
+    .NEGATE           (2'b01),
+    .EXTRA_ROWS       (1),
+    .EXTRA_BITS       (10),
+    .EXTRA_SHIFT      (26),
     .WIDTH            (38),
-    .NEGATE           (1'b1),
-    .OFFSET           (38'd1 << 16)
-  ) u_square_product (
+    .OFFSET           (38'd1 << 16),
+    .OUTPUTS          (3)
+  ) u_newton (
     .multiplicand({1'b0, square_q}),
     .multiplier  ({1'b0, mantissa_q}),
-    .rows        (product_rows)
-  );
-
-  assign newton_rows = {38'(seed_q) << 26, product_rows};
-
-  qrd_engine_csa_tree #(
-    .WIDTH  (38),
-    .INPUTS (11),
-    .OUTPUTS(3)
-  ) u_newton_tree (
-    .rows_in (newton_rows),
-    .rows_out(newton_tree)
+    .extra       (seed_q),
+    .rows        (newton_tree)
   );
 
   always_ff @(posedge clk) begin
@@ -87,7 +79,14 @@ module qrd_recip (
     .rows_out(newton_final)
   );
 
-  assign newton_sum = newton_final[0] + newton_final[1];
+  qrd_engine_adder #(
+    .WIDTH(38)
+  ) u_newton_adder (
+    .a       (newton_final[0]),
+    .b       (newton_final[1]),
+    .carry_in(1'b0),
+    .sum     (newton_sum)
+  );
 
   always_ff @(posedge clk) begin
     reciprocal <= newton_sum[35:17];

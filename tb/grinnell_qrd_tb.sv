@@ -16,6 +16,7 @@ module grinnell_qrd_tb;
   localparam int PROGRESS_CYCLES = 5000;
   localparam int ERROR_LIMIT = 10;
   localparam int JUNK_BEATS = 8000;
+  localparam real UPDATE_CYCLES_LIMIT = 48.0;
 
   // Weight ready modes
   localparam int READY_ALWAYS = 0;
@@ -652,6 +653,12 @@ module grinnell_qrd_tb;
       $display("FIGURE cycles_per_update %0.2f", cycles_per_update);
       $display("FIGURE window_start_ns %0.1f", first_snap_time);
       $display("FIGURE window_end_ns %0.1f", last_weight_time);
+
+      // Hold the engines to their required rate, solves and frame swaps included
+      if (cycles_per_update > UPDATE_CYCLES_LIMIT) begin
+        report_error($sformatf("workload needs %0.2f cycles per update in each engine, above the required %0.0f",
+                               cycles_per_update, UPDATE_CYCLES_LIMIT));
+      end
     end
   endtask
 
@@ -817,6 +824,7 @@ module grinnell_qrd_tb;
       "ordering": test_plain("ordering");
       "short_frames": test_plain("short_frames");
       "corners": test_plain("corners");
+      "round_robin": test_plain("round_robin");
       default: finish_fail({"unknown test ", test_name});
     endcase
 

@@ -1,12 +1,12 @@
 # Engine unit benches in Verilator
 
-ROOT := $(abspath ../..)
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
 BUILD ?= $(ROOT)/build/engine/unit
 JOBS ?= 2
 VERILATOR ?= verilator
 
 RTL := $(addprefix $(ROOT)/rtl/, \
-  qrd_pkg.sv qrd_clock_gate.sv qrd_engine_booth.sv qrd_engine_csa_tree.sv \
+  qrd_pkg.sv qrd_clock_gate.sv qrd_engine_product.sv qrd_engine_csa_tree.sv qrd_engine_adder.sv \
   qrd_recip.sv qrd_boundary_cell.sv qrd_internal_cell.sv \
   qrd_engine_shadow.sv qrd_engine_slot.sv qrd_engine.sv)
 MODELS := $(ROOT)/tests/unit/sky130_fd_sc_hd__sdlclkp_1.sv

@@ -2,7 +2,6 @@
 
 module qrd_boundary_cell_tb;
 
-  localparam string CASES = "tests/cases/boundary_ops.hex";
   localparam int MAX_OPS = 8192;
 
   logic clk = 1'b0;
@@ -60,32 +59,54 @@ module qrd_boundary_cell_tb;
 
   always #5 clk = ~clk;
 
+  function automatic bit all_hex(input string text);
+    for (int position = 0; position < text.len(); position++) begin
+      byte character;
+      character = text[position];
+      if (!((character >= "0" && character <= "9") || (character >= "a" && character <= "f") || (character >= "A" && character <= "F"))) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
   // Read the op file
+  string cases;
+
   initial begin
     int file;
     int status;
-    file = $fopen(CASES, "r");
+    if (!$value$plusargs("cases=%s", cases)) begin
+      cases = "tests/cases/boundary_ops.hex";
+    end
+    file = $fopen(cases, "r");
     if (file == 0) begin
-      $fatal(1, "cannot open %s", CASES);
+      $fatal(1, "cannot open %s", cases);
     end
     op_count = 0;
     while (!$feof(file)) begin
       logic [231:0] line;
-      status = $fscanf(file, "%h\n", line);
+      string text;
+      status = $fscanf(file, "%s\n", text);
+      if (status == 1 && text.len() == 58 && all_hex(text)) begin
+        status = $sscanf(text, "%h", line);
+      end else begin
+        status = 0;
+      end
       if (status != 1) begin
-        $fatal(1, "%s: unreadable line %0d", CASES, op_count + 1);
+        $fatal(1, "%s: unreadable line %0d", cases, op_count + 1);
       end
       if (op_count == MAX_OPS) begin
-        $fatal(1, "%s: more than %0d ops", CASES, MAX_OPS);
+        $fatal(1, "%s: more than %0d ops", cases, MAX_OPS);
       end
       ops[op_count] = line;
       op_count++;
     end
     $fclose(file);
     if (op_count == 0) begin
-      $fatal(1, "%s: no ops", CASES);
+      $fatal(1, "%s: no ops", cases);
     end
-    $display("boundary: %0d ops from %s", op_count, CASES);
+    $display("boundary: %0d ops from %s", op_count, cases);
   end
 
   function automatic logic [231:0] op_at(input int index);
@@ -120,6 +141,7 @@ module qrd_boundary_cell_tb;
       @(posedge clk);
       #1;
       check(cycle - 4, cycle - 11);
+      check_inside(cycle - 4, cycle - 7, cycle - 9);
     end
     $display("boundary: %0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
@@ -143,6 +165,29 @@ module qrd_boundary_cell_tb;
         report_failure(s_index, $sformatf("s %h delta %h, expected s %h delta %h", s, delta_next, expected[107:72], expected[71:48]));
       end else begin
         passed++;
+      end
+    end
+  endtask
+
+  // lz with d', r from qrd_recip six cycles after d and g two cycles later
+  task automatic check_inside(input int lz_index, input int r_index, input int g_index);
+    logic [231:0] expected;
+    if (lz_index >= 0 && lz_index < op_count) begin
+      expected = ops[lz_index];
+      if (8'(dut.shift_pipe[3]) != expected[47:40]) begin
+        report_failure(lz_index, $sformatf("lz %0d, expected %0d", dut.shift_pipe[3], expected[47:40]));
+      end
+    end
+    if (r_index >= 0 && r_index < op_count) begin
+      expected = ops[r_index];
+      if (20'(dut.reciprocal) != expected[39:20]) begin
+        report_failure(r_index, $sformatf("r %h, expected %h", dut.reciprocal, expected[39:20]));
+      end
+    end
+    if (g_index >= 0 && g_index < op_count) begin
+      expected = ops[g_index];
+      if (20'(gain) != expected[19:0]) begin
+        report_failure(g_index, $sformatf("g %h, expected %h", gain, expected[19:0]));
       end
     end
   endtask

@@ -493,10 +493,15 @@ module qrd_engine_tb;
     if (jobs_done != jobs_total) begin
       fail($sformatf("%0d of %0d jobs done after %0d cycles", jobs_done, jobs_total, now));
     end
+    // With every slot open and the shadows kept full, each bank takes a job every 176 cycles
     for (int bank = 0; bank < BANKS; bank++) begin
       if (bank_jobs[bank] > 1) begin
-        $display("engine: bank %0d, %0d jobs, %0.1f cycles per job", bank, bank_jobs[bank],
-                 real'(bank_last_start[bank] - bank_first_start[bank]) / real'(bank_jobs[bank] - 1));
+        real rate;
+        rate = real'(bank_last_start[bank] - bank_first_start[bank]) / real'(bank_jobs[bank] - 1);
+        $display("engine: bank %0d, %0d jobs, %0.1f cycles per job", bank, bank_jobs[bank], rate);
+        if (steal_percent == 0 && CONTEXTS_IN_FLIGHT >= BANKS && rate != real'(BANKS * CONTEXT_WORDS)) begin
+          fail($sformatf("bank %0d took %0.1f cycles per job", bank, rate));
+        end
       end
     end
     $display("engine: %0d reads and %0d writes checked, %0d jobs", reads_checked, writes_checked, jobs_done);

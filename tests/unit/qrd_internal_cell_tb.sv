@@ -2,7 +2,6 @@
 
 module qrd_internal_cell_tb;
 
-  localparam string CASES = "tests/cases/internal_ops.hex";
   localparam int MAX_OPS = 16384;
 
   logic clk = 1'b0;
@@ -38,32 +37,54 @@ module qrd_internal_cell_tb;
 
   always #5 clk = ~clk;
 
+  function automatic bit all_hex(input string text);
+    for (int position = 0; position < text.len(); position++) begin
+      byte character;
+      character = text[position];
+      if (!((character >= "0" && character <= "9") || (character >= "a" && character <= "f") || (character >= "A" && character <= "F"))) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
   // Read the op file
+  string cases;
+
   initial begin
     int file;
     int status;
-    file = $fopen(CASES, "r");
+    if (!$value$plusargs("cases=%s", cases)) begin
+      cases = "tests/cases/internal_ops.hex";
+    end
+    file = $fopen(cases, "r");
     if (file == 0) begin
-      $fatal(1, "cannot open %s", CASES);
+      $fatal(1, "cannot open %s", cases);
     end
     op_count = 0;
     while (!$feof(file)) begin
       logic [195:0] line;
-      status = $fscanf(file, "%h\n", line);
+      string text;
+      status = $fscanf(file, "%s\n", text);
+      if (status == 1 && text.len() == 49 && all_hex(text)) begin
+        status = $sscanf(text, "%h", line);
+      end else begin
+        status = 0;
+      end
       if (status != 1) begin
-        $fatal(1, "%s: unreadable line %0d", CASES, op_count + 1);
+        $fatal(1, "%s: unreadable line %0d", cases, op_count + 1);
       end
       if (op_count == MAX_OPS) begin
-        $fatal(1, "%s: more than %0d ops", CASES, MAX_OPS);
+        $fatal(1, "%s: more than %0d ops", cases, MAX_OPS);
       end
       ops[op_count] = line;
       op_count++;
     end
     $fclose(file);
     if (op_count == 0) begin
-      $fatal(1, "%s: no ops", CASES);
+      $fatal(1, "%s: no ops", cases);
     end
-    $display("internal: %0d ops from %s", op_count, CASES);
+    $display("internal: %0d ops from %s", op_count, cases);
   end
 
   function automatic logic [195:0] op_at(input int index);
