@@ -1,0 +1,93 @@
+# grinnell-qrd build
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+NUM_CORES ?= 8
+export NUM_CORES
+
+STAGE = $(PYTHON) flow/stage.py
+ENGINE_RESULTS = build/flow/qrd_engine/results
+TOP_RESULTS = build/flow/grinnell_qrd/results
+CI_CHECKS ?= lock,design,bench
+
+.PHONY: help designs views derate \
+  engine-synth engine-floorplan engine-gpl engine-place engine-abstract engine-check \
+  top-synth top-floorplan top-gpl top-place top-check \
+  early ci model unit
+
+help:
+	@echo "targets: engine-synth engine-floorplan engine-place engine-abstract engine-check"
+	@echo "         top-synth top-floorplan top-place top-check early ci model unit designs views derate"
+
+# Design file lists, kit views and derates
+designs:
+	$(PYTHON) scripts/design_files.py
+
+views:
+	$(PYTHON) flow/sram_views.py
+
+derate:
+	$(PYTHON) scripts/derate_ratio.py
+
+# Engine partition
+engine-synth: views
+	$(STAGE) qrd_engine synth
+
+engine-floorplan: engine-synth
+	$(STAGE) qrd_engine floorplan
+
+engine-gpl: engine-floorplan
+	$(STAGE) qrd_engine gpl
+
+engine-place: engine-gpl
+	$(STAGE) qrd_engine place
+
+engine-abstract: engine-place
+	$(STAGE) qrd_engine abstract
+
+engine-check: engine-gpl
+	$(STAGE) qrd_engine check
+
+# Top level
+top-synth: views
+	$(STAGE) grinnell_qrd synth
+
+top-floorplan: top-synth engine-abstract
+	$(STAGE) grinnell_qrd floorplan
+
+top-gpl: top-floorplan
+	$(STAGE) grinnell_qrd gpl
+
+top-place: top-gpl
+	$(STAGE) grinnell_qrd place
+
+top-check: top-gpl
+	$(STAGE) grinnell_qrd check
+
+# Constraints and taps of both levels before routing
+early: engine-gpl top-synth
+	$(SIGNOFF) run signoff/qrd_engine.toml --early $(ENGINE_RESULTS)/3_3_place_gp.odb
+	$(SIGNOFF) run signoff/grinnell_qrd.toml --early $(TOP_RESULTS)/1_2_yosys.v
+
+# Continuous integration
+ci:
+	@echo "== ci: design file lists"
+	$(PYTHON) scripts/design_files.py --check
+	@echo "== ci: sign-off checks $(CI_CHECKS) on the top level"
+	$(SIGNOFF) run signoff/grinnell_qrd.toml --only $(CI_CHECKS) --out build/signoff/ci-grinnell_qrd
+	@echo "== ci: qrd_engine through global placement"
+	$(MAKE) --no-print-directory engine-gpl
+	@echo "== ci: floorplan and scan check of qrd_engine"
+	$(MAKE) --no-print-directory engine-check
+	@echo "== ci: grinnell_qrd synthesis"
+	$(MAKE) --no-print-directory top-synth
+	@echo "== ci: early sign-off of both levels"
+	$(MAKE) --no-print-directory early
+	@echo "== ci: done"
+
+# Models and unit benches
+model:
+	$(MAKE) -C model/murphi
+
+unit:
+	$(MAKE) -C tests/unit

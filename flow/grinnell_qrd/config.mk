@@ -1,0 +1,39 @@
+# grinnell_qrd flow settings
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export DESIGN_NAME = grinnell_qrd
+export VERILOG_FILES = $(call design_files,$(QRD_ROOT)/designs/grinnell_qrd.json)
+export SDC_FILE = $(QRD_ROOT)/constraints/grinnell_qrd.sdc
+export QRD_SDC = $(SDC_FILE)
+
+# Macros: the SRAM's run-time views and the engine's abstract
+ENGINE_VIEWS = $(QRD_BUILD)/flow/qrd_engine/abstract
+SRAM_LIB = $(SRAM_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+export SYNTH_BLACKBOXES = qrd_engine
+
+# Keep every module: the size threshold needs an area for each module, and
+# the engine has none while it is a black box.
+export SYNTH_MINIMUM_KEEP_SIZE =
+export SYNTH_CANONICALIZE_TCL = $(QRD_ROOT)/flow/grinnell_qrd/synth_blackbox.tcl
+export ADDITIONAL_LEFS = $(SRAM_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(wildcard $(ENGINE_VIEWS)/qrd_engine.lef)
+export ADDITIONAL_LIBS = $(SRAM_LIB)
+export ADDITIONAL_SLOW_LIBS = $(SRAM_LIB) $(wildcard $(ENGINE_VIEWS)/qrd_engine_slow.lib)
+export ADDITIONAL_FAST_LIBS = $(SRAM_LIB) $(wildcard $(ENGINE_VIEWS)/qrd_engine_fast.lib)
+export ADDITIONAL_TYP_LIBS = $(SRAM_LIB) $(wildcard $(ENGINE_VIEWS)/qrd_engine_typ.lib)
+
+# Floorplan from flow/grinnell_qrd/outline.py
+-include $(QRD_BUILD)/flow/grinnell_qrd/outline.mk
+export MACRO_PLACEMENT_TCL = $(QRD_ROOT)/flow/grinnell_qrd/macros.tcl
+export PDN_TCL = $(QRD_ROOT)/flow/grinnell_qrd/pdn.tcl
+export PRE_IO_PLACEMENT_TCL = $(QRD_ROOT)/flow/pins.tcl
+export QRD_PIN_SIDES = right:m_axis_wgt_* right:scan_out* left:*
+export QRD_MACRO_ORIENT = u_sb0:MX u_bank0:MX u_bank1:MX u_sb1:R0 u_bank2:R0 u_bank3:R0 u_engine*:R0
+export MAX_ROUTING_LAYER = met5
+export IO_PLACER_H = met3
+export IO_PLACER_V = met2
+
+# Placement
+export PLACE_DENSITY_LB_ADDON = 0.20
+export QRD_SCAN_CHAINS = 16 17 18 19
+export QRD_SCAN_SHAPE = west-east

@@ -1,0 +1,225 @@
+#!/usr/bin/env python3
+# Flow stage runner
+
+import argparse
+import glob
+import hashlib
+import json
+import os
+import subprocess
+import sys
+import time
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
+FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+LEVELS = ("qrd_engine", "grinnell_qrd")
+
+# ORFS targets of each stage, and the result that shows it finished
+STAGES = {
+    "synth": (["do-yosys-canonicalize", "do-yosys"], "1_2_yosys.v"),
+    "floorplan": (["do-floorplan"], "2_floorplan.odb"),
+    "gpl": (["do-3_1_place_gp_skip_io", "do-3_2_place_iop", "do-3_3_place_gp"], "3_3_place_gp.odb"),
+    "place": (["do-3_4_place_resized", "do-3_5_place_dp", "do-3_place", "do-3_place.sdc"], "3_place.odb"),
+}
+ORDER = ["synth", "floorplan", "gpl", "place", "abstract"]
+CHECKS = ["check", "report"]
+
+
+def work(level):
+    return os.path.join(ROOT, "build", "flow", level)
+
+
+def results(level):
+    return os.path.join(work(level), "results")
+
+
+def design_files(level):
+    with open(os.path.join(ROOT, "designs", level + ".json")) as handle:
+        return [os.path.join(ROOT, name) for name in json.load(handle)["files"]]
+
+
+def sources(level, stage):
+    files = [os.path.join(ROOT, "flow", level, "config.mk")]
+    files += [os.path.join(ROOT, "constraints", level + ".sdc"), os.path.join(ROOT, "constraints", "sram_derate.tcl")]
+    files += glob.glob(os.path.join(ROOT, "build", "views", "*"))
+    if stage == "synth":
+        files += design_files(level) + [os.path.join(ROOT, "flow", "synth.mk")]
+        files += glob.glob(os.path.join(ROOT, "flow", level, "synth_*"))
+    else:
+        files += glob.glob(os.path.join(ROOT, "flow", "*.mk"))
+        files += glob.glob(os.path.join(ROOT, "flow", level, "*"))
+        files += glob.glob(os.path.join(ROOT, "flow", "*.tcl"))
+        files += [path for path in glob.glob(os.path.join(ROOT, "flow", "*.py")) if not path.endswith("stage.py")]
+    if level == "grinnell_qrd" and stage != "synth":
+        files += glob.glob(os.path.join(work("qrd_engine"), "abstract", "*"))
+    return sorted(set(files))
+
+
+def digest(level, stage):
+    hasher = hashlib.sha256()
+    hasher.update(("%s %s\n" % (level, stage)).encode())
+    for path in sources(level, stage):
+        if not os.path.isfile(path):
+            sys.exit("error: missing input %s" % path)
+        with open(path, "rb") as handle:
+            hasher.update(("%s %s\n" % (os.path.relpath(path, ROOT), hashlib.sha256(handle.read()).hexdigest())).encode())
+    position = ORDER.index(stage)
+    if position:
+        hasher.update(stamp_value(level, ORDER[position - 1]).encode())
+    return hasher.hexdigest()
+
+
+def stamp_path(level, stage):
+    return os.path.join(work(level), "stamps", stage)
+
+
+def stamp_value(level, stage):
+    path = stamp_path(level, stage)
+    if not os.path.isfile(path):
+        sys.exit("error: %s %s has not run" % (level, stage))
+    with open(path) as handle:
+        return handle.read().strip()
+
+
+def make_args(level):
+    base = work(level)
+    return [
+        "make", "--no-print-directory", "-C", FLOW_HOME,
+        "DESIGN_CONFIG=%s" % os.path.join(ROOT, "flow", level, "config.mk"),
+        "WORK_HOME=%s" % base,
+        "RESULTS_DIR=%s" % results(level),
+        "LOG_DIR=%s" % os.path.join(base, "logs"),
+        "REPORTS_DIR=%s" % os.path.join(base, "reports"),
+        "OBJECTS_DIR=%s" % os.path.join(base, "objects"),
+        "NUM_CORES=%s" % os.environ.get("NUM_CORES", "8"),
+        "LIB_FILES=%s" % " ".join(synthesis_libs(level)),
+    ]
+
+
+# Synthesis maps for the slow corner, where the design is timed.
+def synthesis_libs(level):
+    libs = [os.path.expandvars("$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib")]
+    if level == "grinnell_qrd":
+        libs.append(os.path.join(ROOT, "build", "views", "sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib"))
+    return libs
+
+
+def run(command, log, environment):
+    print("  $ %s" % " ".join(command[:3] + command[-4:]), flush=True)
+    with open(log, "a") as handle:
+        handle.write("\n$ %s\n" % " ".join(command))
+        handle.flush()
+        result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, env=environment, cwd=ROOT)
+    if result.returncode:
+        with open(log) as handle:
+            tail = handle.readlines()[-40:]
+        sys.stdout.write("".join(tail))
+        sys.exit("error: %s failed (exit %d), log %s" % (command[0], result.returncode, os.path.relpath(log, ROOT)))
+
+
+# Run an own script in OpenROAD with the flow's settings
+def script(level, name, log, environment, *settings):
+    stem = os.path.splitext(os.path.basename(name))[0]
+    run(make_args(level) + ["run", "RUN_SCRIPT=%s" % os.path.join(ROOT, name), "RUN_LOG_NAME_STEM=%s" % stem]
+        + list(settings), log, environment)
+
+
+def execute(level, stage, environment, log):
+    if stage == "floorplan":
+        run(make_args(level) + ["do-1_synth"], log, environment)
+        environment["QRD_OUTLINE"] = os.path.join(work(level), "outline.mk")
+        if level == "qrd_engine":
+            script(level, "flow/qrd_engine/outline.tcl", log, environment)
+        else:
+            run([sys.executable, os.path.join(ROOT, "flow", level, "outline.py"), "--out", environment["QRD_OUTLINE"]],
+                log, environment)
+    if stage == "abstract":
+        environment["QRD_ABSTRACT_SOURCE"] = "3_place"
+        for corner in ("slow", "typ", "fast"):
+            script(level, "flow/abstract.tcl", log, environment, "CORNERS=%s" % corner)
+        return
+    targets, _ = STAGES[stage]
+    run(make_args(level) + targets, log, environment)
+    if stage == "floorplan" and level == "grinnell_qrd":
+        script(level, "flow/power_sources.tcl", log, environment)
+    if stage == "gpl":
+        script(level, "flow/check_place.tcl", log, environment)
+    if stage == "place":
+        environment["QRD_REPORT_STAGE"] = "3_place"
+        script(level, "flow/report_place.tcl", log, environment)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="run a flow stage when its inputs changed")
+    parser.add_argument("level", choices=LEVELS)
+    parser.add_argument("stage", choices=ORDER + CHECKS)
+    parser.add_argument("--force", action="store_true", help="run even if the inputs did not change")
+    parser.add_argument("--touch", action="store_true",
+                        help="record the inputs as built without running, after a change that cannot alter the result")
+    args = parser.parse_args()
+
+    os.makedirs(os.path.join(work(args.level), "stamps"), exist_ok=True)
+    os.makedirs(results(args.level), exist_ok=True)
+    environment = dict(os.environ)
+    environment.setdefault("NUM_CORES", "8")
+    environment.update({
+        "QRD_ROOT": ROOT,
+        "QRD_BUILD": os.path.join(ROOT, "build"),
+        "QRD_LEVEL": args.level,
+        "FLOW_HOME": FLOW_HOME,
+    })
+
+    # Reports and checks run every time
+    if args.stage == "report":
+        log = os.path.join(work(args.level), "report.log")
+        if os.path.isfile(log):
+            os.remove(log)
+        environment["QRD_REPORT_STAGE"] = os.environ.get("QRD_REPORT_STAGE", "3_place")
+        script(args.level, "flow/report_place.tcl", log, environment)
+        with open(log) as handle:
+            sys.stdout.write("".join(line for line in handle if line.startswith("report:")))
+        return
+    if args.stage in CHECKS:
+        environment.setdefault("QRD_CHECK_DB", os.path.join(results(args.level), "3_3_place_gp.odb"))
+        log = os.path.join(work(args.level), "check.log")
+        print("[%s check] %s, log %s" % (args.level, os.path.relpath(environment["QRD_CHECK_DB"], ROOT),
+                                         os.path.relpath(log, ROOT)), flush=True)
+        if os.path.isfile(log):
+            os.remove(log)
+        script(args.level, "scripts/check_floorplan.tcl", log, environment)
+        with open(log) as handle:
+            sys.stdout.write("".join(line for line in handle if line.startswith("check_floorplan:")))
+        return
+    value = digest(args.level, args.stage)
+    output = os.path.join(work(args.level), "abstract", "qrd_engine.lef") if args.stage == "abstract" \
+        else os.path.join(results(args.level), STAGES[args.stage][1])
+    path = stamp_path(args.level, args.stage)
+    current = open(path).read().strip() if os.path.isfile(path) else ""
+    if current == value and os.path.isfile(output) and not args.force:
+        print("[%s %s] up to date" % (args.level, args.stage), flush=True)
+        return
+    if args.touch:
+        if not os.path.isfile(output):
+            sys.exit("error: %s is missing, so %s cannot be marked as built" % (output, args.stage))
+        with open(path, "w") as handle:
+            handle.write(value + "\n")
+        print("[%s %s] marked up to date without running" % (args.level, args.stage), flush=True)
+        return
+
+    # Drop the stamps of this stage and every later one before running
+    for later in ORDER[ORDER.index(args.stage):]:
+        if os.path.isfile(stamp_path(args.level, later)):
+            os.remove(stamp_path(args.level, later))
+    log = os.path.join(work(args.level), "%s.log" % args.stage)
+    if os.path.isfile(log):
+        os.remove(log)
+    print("[%s %s] running, log %s" % (args.level, args.stage, os.path.relpath(log, ROOT)), flush=True)
+    start = time.time()
+    execute(args.level, args.stage, environment, log)
+    with open(path, "w") as handle:
+        handle.write(value + "\n")
+    print("[%s %s] done in %.1f min" % (args.level, args.stage, (time.time() - start) / 60), flush=True)
+
+
+if __name__ == "__main__":
+    main()

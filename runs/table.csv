@@ -1,0 +1,9 @@
+run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,note
+synth_first,qrd_engine,synth,,,,,,430000,uncommitted,"69,807 cells, 6,114 flops; ABC_AREA=1, no adder map, -noabc"
+synth_adders_area,qrd_engine,synth,-1.78,-85.0,,,,341000,uncommitted,"33,941 cells; adder map with ABC_AREA=1; slack with no wires, slow corner"
+synth_adders_speed,qrd_engine,synth,-5.12,-256.69,,,,382000,uncommitted,"39,631 cells; stock adder map and ABC speed script; slack with no wires, slow corner"
+synth_base_nowire,qrd_engine,synth,0.19,0.0,,,,429000,uncommitted,"settings of synth_first; slack with no wires, slow corner"
+engine_place_1,qrd_engine,place,0.831,0.0,-0.211,,,511375,uncommitted,"69,249 cells synthesized; core 706.1 x 1232.2 um; 59.0% after placement; slow corner"
+top_synth_first,grinnell_qrd,synth,,,,,,1930000,uncommitted,"33,521 cells with 6 SRAMs and 4 engine black boxes; area includes the SRAMs"
+engine_adder_map,qrd_engine,place,-1.942,-16.99,-0.151,,,313549,54b4ea5,"25,096 cells with the platform adder map, flattened; 22 failing endpoints in u_internal"
+engine_place_2,qrd_engine,place,0.947,0.0,-0.268,,,342969,54b4ea5,"38,957 cells, flat synthesis without the adder map; core 580.5 x 1011.8 um"
