@@ -8,7 +8,7 @@ export NUM_CORES
 STAGE = $(PYTHON) flow/stage.py
 ENGINE_RESULTS = build/flow/qrd_engine/results
 TOP_RESULTS = build/flow/grinnell_qrd/results
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: help designs views derate \
   engine-synth engine-floorplan engine-gpl engine-place engine-abstract engine-check \
@@ -74,7 +74,7 @@ ci:
 	@echo "== ci: design file lists"
 	$(PYTHON) scripts/design_files.py --check
 	@echo "== ci: sign-off checks $(CI_CHECKS) on the top level"
-	$(SIGNOFF) run signoff/grinnell_qrd.toml --only $(CI_CHECKS) --out build/signoff/ci-grinnell_qrd
+	$(SIGNOFF) run signoff/grinnell_qrd.toml --only $(CI_CHECKS) -j $(NUM_CORES) --out build/signoff/ci-grinnell_qrd
 	@echo "== ci: qrd_engine through global placement"
 	$(MAKE) --no-print-directory engine-gpl
 	@echo "== ci: floorplan and scan check of qrd_engine"
