@@ -58,3 +58,23 @@ load, from ``sta`` on the netlist):
 The flow keeps the first row, since only it meets the period. The adder map
 halves the cell count because each full adder becomes one ``fa`` cell, but its
 carry chains are slower at the slow corner.
+
+Current synthesis
+=================
+
+After the engine's products were reworked (commit ``54b4ea5``) and the engine
+was synthesized flat, the counts are:
+
+.. table:: Current synthesis
+
+   ============================ ========= ============ =================
+   Level                        Cells     Area (um2)   Run
+   ============================ ========= ============ =================
+   ``qrd_engine``               38,957    283,000      ``runs/engine_place_2.rst``
+   ``qrd_engine``, adder map    25,096    258,000      ``runs/engine_adder_map.rst``
+   ``grinnell_qrd`` own logic   33,521    223,000      first synthesis above
+   ============================ ========= ============ =================
+
+The engine now lies within the 51,000 cells that its planned size allows at
+synthesis. The whole block is about 190,000 cells with four engines, against
+the estimate of 82,000, because each engine is 2.3 times its estimate.

@@ -78,3 +78,15 @@ Not checked
 Clock tree, routing and sign-off timing were not run. The shift mode was not
 timed on its own here; ``signoff run --early`` on the placed database passed
 ``sdc``, ``constrained`` and ``exceptions`` in both modes.
+
+Second run
+==========
+
+A second run on newer RTL (65,804 cells, 5,496 flops) gave a core of 680.8 x
+1185.9 um, 59.1% utilization after placement, a setup WNS of +0.365 ns at the
+slow corner (worst path again ``op[6][22]`` to ``u_boundary/update_q``) and
+the same single hold miss (-0.265 ns at ``reset_q``). With
+``PLACE_DENSITY_LB_ADDON = 0.20`` the placer aimed at 0.71, yet global
+placement still took 16.8 minutes, most of it in 18 routability passes that
+estimate 11% of the tiles as overflowing on met1 to met4. The engine's
+abstract and timing views for the top level come from this run.

@@ -7,3 +7,4 @@ engine_place_1,qrd_engine,place,0.831,0.0,-0.211,,,511375,uncommitted,"69,249 ce
 top_synth_first,grinnell_qrd,synth,,,,,,1930000,uncommitted,"33,521 cells with 6 SRAMs and 4 engine black boxes; area includes the SRAMs"
 engine_adder_map,qrd_engine,place,-1.942,-16.99,-0.151,,,313549,54b4ea5,"25,096 cells with the platform adder map, flattened; 22 failing endpoints in u_internal"
 engine_place_2,qrd_engine,place,0.947,0.0,-0.268,,,342969,54b4ea5,"38,957 cells, flat synthesis without the adder map; core 580.5 x 1011.8 um"
+engine_place_2,qrd_engine,place,0.365,0.0,-0.265,,,476969,uncommitted,"65,804 cells, 5,496 flops; core 680.8 x 1185.9 um; 59.1%; density from PLACE_DENSITY_LB_ADDON 0.20; slow corner; source of the abstract"
