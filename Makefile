@@ -66,15 +66,15 @@ top-check: top-gpl
 
 # Constraints and taps of both levels before routing
 early: engine-gpl top-synth
-	$(SIGNOFF) run signoff/qrd_engine.toml --early $(ENGINE_RESULTS)/3_3_place_gp.odb
-	$(SIGNOFF) run signoff/grinnell_qrd.toml --early $(TOP_RESULTS)/1_2_yosys.v
+	$(SIGNOFF) run -j $(NUM_CORES) signoff/qrd_engine.toml --early $(ENGINE_RESULTS)/3_3_place_gp.odb
+	$(SIGNOFF) run -j $(NUM_CORES) signoff/grinnell_qrd.toml --early $(TOP_RESULTS)/1_2_yosys.v
 
 # Continuous integration
-ci:
+ci: views
 	@echo "== ci: design file lists"
 	$(PYTHON) scripts/design_files.py --check
 	@echo "== ci: sign-off checks $(CI_CHECKS) on the top level"
-	$(SIGNOFF) run signoff/grinnell_qrd.toml --only $(CI_CHECKS) -j $(NUM_CORES) --out build/signoff/ci-grinnell_qrd
+	$(SIGNOFF) run -j $(NUM_CORES) signoff/grinnell_qrd.toml --only $(CI_CHECKS) --out build/signoff/ci-grinnell_qrd
 	@echo "== ci: qrd_engine through global placement"
 	$(MAKE) --no-print-directory engine-gpl
 	@echo "== ci: floorplan and scan check of qrd_engine"

@@ -110,9 +110,11 @@ if {$mode eq "shift"} {
 }
 
 # Leave scan_en and test_mode free in the flow, so that shift paths are timed
-# and repaired at the functional period
+# and repaired at the functional period. Both are static in every sign-off
+# mode, so their own trees get the whole period, which a tree across the die
+# needs.
 if {$mode eq "flow"} {
-  budget {scan_en test_mode} $half $half
+  budget {scan_en test_mode} 0.0 0.0
 }
 
 # Bound the reset

@@ -105,7 +105,9 @@ def synthesis_libs(level):
 
 
 def run(command, log, environment):
-    print("  $ %s" % " ".join(command[:3] + command[-4:]), flush=True)
+    shown = [command[0]] + [word for word in command[1:] if not word.startswith(("-", "/")) and "=" not in word]
+    shown += [word for word in command if word.startswith(("RUN_SCRIPT=", "CORNERS="))]
+    print("  $ %s" % " ".join(shown), flush=True)
     with open(log, "a") as handle:
         handle.write("\n$ %s\n" % " ".join(command))
         handle.flush()

@@ -70,7 +70,7 @@ was synthesized flat, the counts are:
    ============================ ========= ============ =================
    Level                        Cells     Area (um2)   Run
    ============================ ========= ============ =================
-   ``qrd_engine``               38,957    283,000      ``runs/engine_place_2.rst``
+   ``qrd_engine``               38,957    283,000      ``runs/engine_place_flat.rst``
    ``qrd_engine``, adder map    25,096    258,000      ``runs/engine_adder_map.rst``
    ``grinnell_qrd`` own logic   33,521    223,000      first synthesis above
    ============================ ========= ============ =================

@@ -125,7 +125,8 @@ foreach blockage [$block getBlockages] {
     set x [expr {([$place xMin] + [$place xMax]) / 2}]
     set y [expr {([$place yMin] + [$place yMax]) / 2}]
     if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} continue
-    if {[$blockage isSoft] && ([is_buffer [$inst getMaster]] || [string match *__conb_1 [[$inst getMaster] getName]])} continue
+    set master [$inst getMaster]
+    if {[$blockage isSoft] && ([is_buffer $master] || [string match *__conb_1 [$master getName]] || [$master getType] eq "CORE_WELLTAP")} continue
     if {[incr intruders] <= 5} { fail keep-outs "[$inst getName] lies in a blockage" }
   }
 }

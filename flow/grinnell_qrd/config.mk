@@ -34,6 +34,6 @@ export IO_PLACER_H = met3
 export IO_PLACER_V = met2
 
 # Placement
-export PLACE_DENSITY_LB_ADDON = 0.20
+export PLACE_DENSITY = 0.60
 export QRD_SCAN_CHAINS = 16 17 18 19
 export QRD_SCAN_SHAPE = west-east

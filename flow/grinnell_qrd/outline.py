@@ -82,7 +82,7 @@ def main():
     core_right = up(columns[-1] + sram_width + EDGE_CHANNEL, SITE, core_left)
     engines = [round(up(INGEST_WIDTH, SITE), 3)]
     for _ in range(3):
-        engines.append(round(up(engines[-1] + engine_width + ENGINE_CHANNEL, SITE), 3))
+        engines.append(round(down(engines[-1] + engine_width + ENGINE_CHANNEL, SITE), 3))
     backsub = core_right - (engines[-1] + engine_width)
     if backsub < BACKSUB_WIDTH:
         core_right = up(engines[-1] + engine_width + BACKSUB_WIDTH, SITE, core_left)
