@@ -1,7 +1,9 @@
 # Synthesis settings
 
 export SYNTH_HDL_FRONTEND = slang
-export SYNTH_HIERARCHICAL = 1
+# Flat: kept module edges made ABC map the carry-save trees level by level
+# into slow nand2 chains (runs/top_place_flat.rst)
+export SYNTH_HIERARCHICAL = 0
 export ABC_AREA = 1
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc

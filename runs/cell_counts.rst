@@ -72,7 +72,7 @@ was synthesized flat, the counts are:
    ============================ ========= ============ =================
    ``qrd_engine``               38,957    283,000      ``runs/engine_place_flat.rst``
    ``qrd_engine``, adder map    25,096    258,000      ``runs/engine_adder_map.rst``
-   ``grinnell_qrd`` own logic   33,521    223,000      first synthesis above
+   ``grinnell_qrd`` own logic   21,723    n/a          ``runs/top_place_flat.rst``
    ============================ ========= ============ =================
 
 The engine now lies within the 51,000 cells that its planned size allows at

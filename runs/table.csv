@@ -9,3 +9,4 @@ engine_adder_map,qrd_engine,place,-1.942,-16.99,-0.151,,,313549,54b4ea5,"25,096 
 engine_place_flat,qrd_engine,place,0.947,0.0,-0.268,,,342969,54b4ea5,"38,957 cells, flat synthesis without the adder map; core 580.5 x 1011.8 um"
 engine_place_2,qrd_engine,place,0.365,0.0,-0.265,,,476969,uncommitted,"65,804 cells, 5,496 flops; core 680.8 x 1185.9 um; 59.1%; density from PLACE_DENSITY_LB_ADDON 0.20; slow corner; source of the abstract"
 top_place_1,grinnell_qrd,place,-5.960,-670.87,0.215,,,364233,uncommitted,"die 3254.5 x 2375.5 um from the engine abstract of engine_place_2; density 0.31 spread u_backsub over 1.8 mm; slow corner"
+top_place_flat,grinnell_qrd,place,-0.924,-25.30,0.580,,,4374451,e6233b5,"21,723 cells flat; die 2853.4 x 2203.0 um; scratch copy without the density and scan_en fixes; area includes macros"

@@ -17,13 +17,14 @@ def main():
     parser.add_argument("png", help="picture to write")
     parser.add_argument("--width", type=int, default=600)
     parser.add_argument("--height", type=int, default=600)
+    parser.add_argument("--build", default=os.path.join(ROOT, "build"), help="build folder with the views")
     args = parser.parse_args()
 
     flow = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
     kit = os.path.join(flow, "platforms", "sky130hd", "lef")
     lefs = [os.path.join(kit, "sky130_fd_sc_hd.tlef"), os.path.join(kit, "sky130_fd_sc_hd_merged.lef")]
-    lefs += sorted(glob.glob(os.path.join(ROOT, "build", "views", "*.lef")))
-    lefs += sorted(glob.glob(os.path.join(ROOT, "build", "flow", "qrd_engine", "abstract", "*.lef")))
+    lefs += sorted(glob.glob(os.path.join(args.build, "views", "*.lef")))
+    lefs += sorted(glob.glob(os.path.join(args.build, "flow", "qrd_engine", "abstract", "*.lef")))
     for path in [args.odb] + lefs:
         if not os.path.isfile(path):
             sys.exit("error: missing %s" % path)
