@@ -11,13 +11,20 @@ TOP_RESULTS = build/flow/grinnell_qrd/results
 CI_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: help designs views derate \
-  engine-synth engine-floorplan engine-gpl engine-place engine-abstract engine-check \
-  top-synth top-floorplan top-gpl top-place top-check \
-  early ci model unit
+  engine-synth engine-floorplan engine-gpl engine-place engine-cts engine-grt engine-route engine-finish \
+  engine-abstract engine-abstract_place engine-check \
+  top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-finish top-check \
+  early ci model unit signoff handoff
+
+# The top starts from the engine's final abstract, or from its placement
+# with ENGINE_VIEW=abstract_place while the engine is not routed yet.
+ENGINE_VIEW ?= abstract
 
 help:
-	@echo "targets: engine-synth engine-floorplan engine-place engine-abstract engine-check"
-	@echo "         top-synth top-floorplan top-place top-check early ci model unit designs views derate"
+	@echo "targets: engine-synth engine-floorplan engine-place engine-cts engine-grt engine-route engine-finish"
+	@echo "         engine-abstract engine-abstract_place engine-check"
+	@echo "         top-synth top-floorplan top-place top-cts top-grt top-route top-finish top-check"
+	@echo "         early ci model unit designs views derate"
 
 # Design file lists, kit views and derates
 designs:
@@ -42,8 +49,23 @@ engine-gpl: engine-floorplan
 engine-place: engine-gpl
 	$(STAGE) qrd_engine place
 
-engine-abstract: engine-place
+engine-cts: engine-place
+	$(STAGE) qrd_engine cts
+
+engine-grt: engine-cts
+	$(STAGE) qrd_engine grt
+
+engine-route: engine-grt
+	$(STAGE) qrd_engine route
+
+engine-finish: engine-route
+	$(STAGE) qrd_engine finish
+
+engine-abstract: engine-finish
 	$(STAGE) qrd_engine abstract
+
+engine-abstract_place: engine-place
+	$(STAGE) qrd_engine abstract_place
 
 engine-check: engine-gpl
 	$(STAGE) qrd_engine check
@@ -52,7 +74,7 @@ engine-check: engine-gpl
 top-synth: views
 	$(STAGE) grinnell_qrd synth
 
-top-floorplan: top-synth engine-abstract
+top-floorplan: top-synth engine-$(ENGINE_VIEW)
 	$(STAGE) grinnell_qrd floorplan
 
 top-gpl: top-floorplan
@@ -61,6 +83,18 @@ top-gpl: top-floorplan
 top-place: top-gpl
 	$(STAGE) grinnell_qrd place
 
+top-cts: top-place
+	$(STAGE) grinnell_qrd cts
+
+top-grt: top-cts
+	$(STAGE) grinnell_qrd grt
+
+top-route: top-grt
+	$(STAGE) grinnell_qrd route
+
+top-finish: top-route
+	$(STAGE) grinnell_qrd finish
+
 top-check: top-gpl
 	$(STAGE) grinnell_qrd check
 
@@ -68,6 +102,25 @@ top-check: top-gpl
 early: engine-gpl top-synth
 	$(SIGNOFF) run -j $(NUM_CORES) signoff/qrd_engine.toml --early $(ENGINE_RESULTS)/3_3_place_gp.odb
 	$(SIGNOFF) run -j $(NUM_CORES) signoff/grinnell_qrd.toml --early $(TOP_RESULTS)/1_2_yosys.v
+
+# Hand-off views of both levels
+handoff: engine-abstract
+	$(MAKE) --no-print-directory top-finish ENGINE_VIEW=abstract
+	$(STAGE) qrd_engine handoff
+	$(STAGE) grinnell_qrd handoff
+
+# Both levels from a clean checkout to GDS, their sign-off, and the project's
+# own checks. Every step runs, and the target fails at the end if one failed.
+signoff: handoff
+	@failed=""; \
+	$(SIGNOFF) run -j $(NUM_CORES) signoff/qrd_engine.toml || failed="$$failed qrd_engine"; \
+	$(SIGNOFF) run -j $(NUM_CORES) signoff/grinnell_qrd.toml || failed="$$failed grinnell_qrd"; \
+	$(PYTHON) scripts/flat_timing.py || failed="$$failed flat_timing"; \
+	$(PYTHON) scripts/scan_shift.py || failed="$$failed scan_shift"; \
+	$(MAKE) --no-print-directory -f verify.mk fourstate || failed="$$failed fourstate"; \
+	$(MAKE) --no-print-directory -f verify.mk latency || failed="$$failed latency"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level and check passed"
 
 # Continuous integration
 ci: views

@@ -36,4 +36,9 @@ export ENABLE_DPO = 0
 # Clock tree, with the SDC read again once the tree is built
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(QRD_ROOT)/flow/post_cts.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(QRD_ROOT)/flow/place_hook.tcl
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(QRD_ROOT)/flow/grt_hook.tcl
+export POST_GLOBAL_ROUTE_TCL = $(QRD_ROOT)/flow/antenna_hook.tcl
+export SKIP_INCREMENTAL_REPAIR = 0
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

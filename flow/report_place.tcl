@@ -1,14 +1,20 @@
-# Placement timing report
+# Stage timing report
 
-# Time the placed database at both corners with placement parasitics, and
-# count the failing setup endpoints by the unit they sit in.
+# Time a stage's database at both corners, and count the failing setup
+# endpoints by the unit they sit in. Stages before routing use placement
+# parasitics, the final layout its extracted SPEF.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set stage $::env(QRD_REPORT_STAGE)
 read_db $::env(RESULTS_DIR)/$stage.odb
+if {[string match {[456]_*} $stage]} { set ::clock_tree_built 1 }
 read_sdc $::env(QRD_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$stage eq "6_final"} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  estimate_parasitics -placement
+}
 set report $::env(REPORTS_DIR)/qrd_$stage.timing.rpt
 
 proc endpoint_unit {path} {

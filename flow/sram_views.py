@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# SRAM run-time views
+# Run-time macro views
 
 import argparse
 import os
@@ -67,7 +67,16 @@ def main():
     parser = argparse.ArgumentParser(description="run-time copies of the SRAM's LEF and Liberty")
     parser.add_argument("--out", default="build/views")
     parser.add_argument("--gate-area", type=float, default=0.06)
+    parser.add_argument("--abstract", help="add antenna gate areas to this abstract LEF in place")
     args = parser.parse_args()
+
+    # Abstracts written by OpenROAD carry no antenna values either
+    if args.abstract:
+        lef, pins = lef_copy(read(args.abstract), args.gate_area)
+        write(args.abstract, lef)
+        print("%d input pins got ANTENNAGATEAREA %.2f" % (pins, args.gate_area))
+        return
+
     os.makedirs(args.out, exist_ok=True)
 
     lef, pins = lef_copy(read(os.path.join(KIT, "lef", MACRO + ".lef")), args.gate_area)

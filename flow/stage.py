@@ -6,6 +6,7 @@ import glob
 import hashlib
 import json
 import os
+import shutil
 import subprocess
 import sys
 import time
@@ -20,9 +21,17 @@ STAGES = {
     "floorplan": (["do-floorplan"], "2_floorplan.odb"),
     "gpl": (["do-3_1_place_gp_skip_io", "do-3_2_place_iop", "do-3_3_place_gp"], "3_3_place_gp.odb"),
     "place": (["do-3_4_place_resized", "do-3_5_place_dp", "do-3_place", "do-3_place.sdc"], "3_place.odb"),
+    "cts": (["do-cts"], "4_cts.odb"),
+    "grt": (["do-5_1_grt"], "5_1_grt.odb"),
+    "route": (["do-5_2_route", "do-5_3_fillcell", "do-5_route", "do-5_route.sdc"], "5_route.odb"),
+    "finish": (["do-finish", "do-gds"], "6_final.gds"),
 }
-ORDER = ["synth", "floorplan", "gpl", "place", "abstract"]
-CHECKS = ["check", "report"]
+ORDER = ["synth", "floorplan", "gpl", "place", "cts", "grt", "route", "finish", "abstract"]
+
+# Abstracts of the engine: from its placement, so that the top can start, and
+# from its final layout. Both write the same views.
+ABSTRACTS = {"abstract_place": ("place", "3_place"), "abstract": ("finish", "6_final")}
+CHECKS = ["check", "report", "handoff"]
 
 
 def work(level):
@@ -52,6 +61,8 @@ def sources(level, stage):
         files += [path for path in glob.glob(os.path.join(ROOT, "flow", "*.py")) if not path.endswith("stage.py")]
     if level == "grinnell_qrd" and stage != "synth":
         files += glob.glob(os.path.join(work("qrd_engine"), "abstract", "*"))
+    if level == "grinnell_qrd" and stage == "finish":
+        files.append(os.path.join(results("qrd_engine"), "6_final.gds"))
     return sorted(set(files))
 
 
@@ -63,9 +74,10 @@ def digest(level, stage):
             sys.exit("error: missing input %s" % path)
         with open(path, "rb") as handle:
             hasher.update(("%s %s\n" % (os.path.relpath(path, ROOT), hashlib.sha256(handle.read()).hexdigest())).encode())
-    position = ORDER.index(stage)
-    if position:
-        hasher.update(stamp_value(level, ORDER[position - 1]).encode())
+    if stage in ABSTRACTS:
+        hasher.update(stamp_value(level, ABSTRACTS[stage][0]).encode())
+    elif ORDER.index(stage):
+        hasher.update(stamp_value(level, ORDER[ORDER.index(stage) - 1]).encode())
     return hasher.hexdigest()
 
 
@@ -135,10 +147,13 @@ def execute(level, stage, environment, log):
         else:
             run([sys.executable, os.path.join(ROOT, "flow", level, "outline.py"), "--out", environment["QRD_OUTLINE"]],
                 log, environment)
-    if stage == "abstract":
-        environment["QRD_ABSTRACT_SOURCE"] = "3_place"
+    if stage in ABSTRACTS:
+        environment["QRD_ABSTRACT_SOURCE"] = ABSTRACTS[stage][1]
+        environment["QRD_ABSTRACT_OUT"] = os.path.join(work(level), "abstract")
         for corner in ("slow", "typ", "fast"):
             script(level, "flow/abstract.tcl", log, environment, "CORNERS=%s" % corner)
+        run([sys.executable, os.path.join(ROOT, "flow", "sram_views.py"), "--abstract",
+             os.path.join(work(level), "abstract", "qrd_engine.lef")], log, environment)
         return
     targets, _ = STAGES[stage]
     run(make_args(level) + targets, log, environment)
@@ -146,15 +161,40 @@ def execute(level, stage, environment, log):
         script(level, "flow/power_sources.tcl", log, environment)
     if stage == "gpl":
         script(level, "flow/check_place.tcl", log, environment)
-    if stage == "place":
-        environment["QRD_REPORT_STAGE"] = "3_place"
+    reported = {"place": "3_place", "cts": "4_cts", "grt": "5_1_grt", "finish": "6_final"}
+    if stage in reported:
+        environment["QRD_REPORT_STAGE"] = reported[stage]
         script(level, "flow/report_place.tcl", log, environment)
+
+
+def handoff(level, environment):
+    out = os.path.join(ROOT, "build", "handoff", level)
+    os.makedirs(out, exist_ok=True)
+    log = os.path.join(work(level), "handoff.log")
+    if os.path.isfile(log):
+        os.remove(log)
+    print("[%s handoff] writing %s, log %s" % (level, os.path.relpath(out, ROOT), os.path.relpath(log, ROOT)), flush=True)
+    environment["QRD_ABSTRACT_SOURCE"] = "6_final"
+    environment["QRD_ABSTRACT_OUT"] = out
+    for corner in ("slow", "typ", "fast"):
+        script(level, "flow/abstract.tcl", log, environment, "CORNERS=%s" % corner)
+    copies = [("6_final.gds", level + ".gds"), ("6_final.v", level + ".v"), ("6_final.spef", level + ".spef"),
+              ("6_final.sdc", level + ".flow.sdc")]
+    for name, target in copies:
+        path = os.path.join(results(level), name)
+        if not os.path.isfile(path):
+            sys.exit("error: missing %s" % path)
+        shutil.copyfile(path, os.path.join(out, target))
+    shutil.copyfile(os.path.join(ROOT, "constraints", level + ".sdc"), os.path.join(out, level + ".sdc"))
+    shutil.copyfile(os.path.join(ROOT, "constraints", "sram_derate.tcl"), os.path.join(out, "sram_derate.tcl"))
+    for name in sorted(os.listdir(out)):
+        print("  %s" % os.path.join(os.path.relpath(out, ROOT), name))
 
 
 def main():
     parser = argparse.ArgumentParser(description="run a flow stage when its inputs changed")
     parser.add_argument("level", choices=LEVELS)
-    parser.add_argument("stage", choices=ORDER + CHECKS)
+    parser.add_argument("stage", choices=ORDER + list(ABSTRACTS) + CHECKS)
     parser.add_argument("--force", action="store_true", help="run even if the inputs did not change")
     parser.add_argument("--touch", action="store_true",
                         help="record the inputs as built without running, after a change that cannot alter the result")
@@ -170,6 +210,11 @@ def main():
         "QRD_LEVEL": args.level,
         "FLOW_HOME": FLOW_HOME,
     })
+
+    # Hand-off views of a finished level
+    if args.stage == "handoff":
+        handoff(args.level, environment)
+        return
 
     # Reports and checks run every time
     if args.stage == "report":
@@ -193,7 +238,7 @@ def main():
             sys.stdout.write("".join(line for line in handle if line.startswith("check_floorplan:")))
         return
     value = digest(args.level, args.stage)
-    output = os.path.join(work(args.level), "abstract", "qrd_engine.lef") if args.stage == "abstract" \
+    output = os.path.join(work(args.level), "abstract", "qrd_engine.lef") if args.stage in ABSTRACTS \
         else os.path.join(results(args.level), STAGES[args.stage][1])
     path = stamp_path(args.level, args.stage)
     current = open(path).read().strip() if os.path.isfile(path) else ""
@@ -209,7 +254,8 @@ def main():
         return
 
     # Drop the stamps of this stage and every later one before running
-    for later in ORDER[ORDER.index(args.stage):]:
+    later_stages = list(ABSTRACTS) if args.stage in ABSTRACTS else ORDER[ORDER.index(args.stage):]
+    for later in later_stages:
         if os.path.isfile(stamp_path(args.level, later)):
             os.remove(stamp_path(args.level, later))
     log = os.path.join(work(args.level), "%s.log" % args.stage)

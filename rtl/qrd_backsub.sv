@@ -427,18 +427,14 @@ module qrd_backsub
     if (!rst_n) begin
       m_axis_wgt_tvalid <= 1'b0;
       out_index <= 3'd0;
+      out_context <= 6'd0;
     end else if (copy) begin
       m_axis_wgt_tvalid <= 1'b1;
       out_index <= 3'd0;
+      out_context <= compute_context;
     end else if (m_axis_wgt_tvalid && m_axis_wgt_tready) begin
       m_axis_wgt_tvalid <= out_index != 3'd7;
       out_index <= out_index + 3'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (copy) begin
-      out_context <= compute_context;
     end
   end
 

@@ -10,3 +10,6 @@ engine_place_flat,qrd_engine,place,0.947,0.0,-0.268,,,342969,54b4ea5,"38,957 cel
 engine_place_2,qrd_engine,place,0.365,0.0,-0.265,,,476969,uncommitted,"65,804 cells, 5,496 flops; core 680.8 x 1185.9 um; 59.1%; density from PLACE_DENSITY_LB_ADDON 0.20; slow corner; source of the abstract"
 top_place_1,grinnell_qrd,place,-5.960,-670.87,0.215,,,364233,uncommitted,"die 3254.5 x 2375.5 um from the engine abstract of engine_place_2; density 0.31 spread u_backsub over 1.8 mm; slow corner"
 top_place_flat,grinnell_qrd,place,-0.924,-25.30,0.580,,,4374451,e6233b5,"21,723 cells flat; die 2853.4 x 2203.0 um; scratch copy without the density and scan_en fixes; area includes macros"
+top_place_2,grinnell_qrd,place,-0.588,-3.36,0.452,,,,uncommitted,"density 0.60 and scan_en budget on the engine placement abstract; 80-stage ripple in the dispatch arbiter"
+top_place_abc_speed,grinnell_qrd,place,-1.995,-97.09,0.411,,,,uncommitted,"scratch run with ABC_AREA=0 for the top; 17,712 cells; 80 endpoints fail in u_backsub rows"
+top_place_3,grinnell_qrd,place,0.412,0.0,0.627,,,,next,"arbiters mapped in ABC runs of their own (SYNTH_KEEP_MODULES); 21,762 own cells"

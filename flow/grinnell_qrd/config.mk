@@ -12,6 +12,12 @@ ENGINE_VIEWS = $(QRD_BUILD)/flow/qrd_engine/abstract
 SRAM_LIB = $(SRAM_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 export SYNTH_BLACKBOXES = qrd_engine
 
+# Map the arbiters in a run of their own. In the flat top, ABC relaxed every
+# path towards the design's longest one and turned the 40-way search into a
+# ripple of 40 gates (runs/top_place_2.rst).
+export SYNTH_KEEP_MODULES = qrd_scheduler_arbiter$$grinnell_qrd.u_scheduler.u_dispatch_arbiter \
+  qrd_scheduler_arbiter$$grinnell_qrd.u_scheduler.u_solve_arbiter
+
 # Keep every module: the size threshold needs an area for each module, and
 # the engine has none while it is a black box.
 export SYNTH_MINIMUM_KEEP_SIZE =
@@ -21,6 +27,8 @@ export ADDITIONAL_LIBS = $(SRAM_LIB)
 export ADDITIONAL_SLOW_LIBS = $(SRAM_LIB) $(wildcard $(ENGINE_VIEWS)/qrd_engine_slow.lib)
 export ADDITIONAL_FAST_LIBS = $(SRAM_LIB) $(wildcard $(ENGINE_VIEWS)/qrd_engine_fast.lib)
 export ADDITIONAL_TYP_LIBS = $(SRAM_LIB) $(wildcard $(ENGINE_VIEWS)/qrd_engine_typ.lib)
+export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds \
+  $(QRD_BUILD)/flow/qrd_engine/results/6_final.gds
 
 # Floorplan from flow/grinnell_qrd/outline.py
 -include $(QRD_BUILD)/flow/grinnell_qrd/outline.mk
@@ -37,3 +45,9 @@ export IO_PLACER_V = met2
 export PLACE_DENSITY = 0.60
 export QRD_SCAN_CHAINS = 16 17 18 19
 export QRD_SCAN_SHAPE = west-east
+
+# Routing on met1 to met5. Long nets between partitions get antenna diodes,
+# which slow their edges, so repair keeps half the slew limit in hand.
+export QRD_GRT_ADJUST = met1 0.45 met2 0.35 met3 0.1 met4 0.1 met5 0.1
+export SLEW_MARGIN = 50
+export CAP_MARGIN = 20

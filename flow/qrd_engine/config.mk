@@ -24,3 +24,6 @@ export IO_PLACER_V = met2
 export PLACE_DENSITY_LB_ADDON = 0.20
 export QRD_SCAN_CHAINS = 0 1 2 3
 export QRD_SCAN_SHAPE = north
+
+# Routing on met1 to met4, with the lower layers kept for pin access
+export QRD_GRT_ADJUST = met1 0.25 met2 0.15 met3 0.15 met4 0.10
