@@ -8,16 +8,17 @@ export NUM_CORES
 STAGE = $(PYTHON) flow/stage.py
 ENGINE_RESULTS = build/flow/qrd_engine/results
 TOP_RESULTS = build/flow/grinnell_qrd/results
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: help designs views derate \
   engine-synth engine-floorplan engine-gpl engine-place engine-cts engine-grt engine-route engine-finish \
-  engine-abstract engine-abstract_place engine-check \
+  engine-abstract engine-abstract_place engine-abstract_cts engine-check \
   top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-finish top-check \
   early ci model unit signoff handoff
 
-# The top starts from the engine's final abstract, or from its placement
-# with ENGINE_VIEW=abstract_place while the engine is not routed yet.
+# The top starts from the engine's final abstract, or from its placement or
+# clock tree (ENGINE_VIEW=abstract_place or abstract_cts) while the engine is
+# not routed yet.
 ENGINE_VIEW ?= abstract
 
 help:
@@ -66,6 +67,9 @@ engine-abstract: engine-finish
 
 engine-abstract_place: engine-place
 	$(STAGE) qrd_engine abstract_place
+
+engine-abstract_cts: engine-cts
+	$(STAGE) qrd_engine abstract_cts
 
 engine-check: engine-gpl
 	$(STAGE) qrd_engine check
@@ -116,7 +120,7 @@ signoff: handoff
 	$(SIGNOFF) run -j $(NUM_CORES) signoff/qrd_engine.toml || failed="$$failed qrd_engine"; \
 	$(SIGNOFF) run -j $(NUM_CORES) signoff/grinnell_qrd.toml || failed="$$failed grinnell_qrd"; \
 	$(PYTHON) scripts/flat_timing.py || failed="$$failed flat_timing"; \
-	$(PYTHON) scripts/scan_shift.py || failed="$$failed scan_shift"; \
+	$(MAKE) --no-print-directory -f scan.mk scan || failed="$$failed scan_shift"; \
 	$(MAKE) --no-print-directory -f verify.mk fourstate || failed="$$failed fourstate"; \
 	$(MAKE) --no-print-directory -f verify.mk latency || failed="$$failed latency"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \

@@ -121,8 +121,11 @@ if {$mode eq "flow"} {
 if {$mode ne "shift"} {
   budget rst_n $half $half
   # rst_n is asynchronous and reaches only the reset synchronizer in functional
-  # operation. Bound its path instead of timing it against the clock.
-  set_max_delay -ignore_clock_latency $period -from [get_ports rst_n]
+  # operation. Bound its path instead of timing it against the clock. The
+  # bound is two periods, because the port budget counts from the registers'
+  # mean clock arrival, about 4 ns into the tree at the slow corner, and the
+  # synchronizer takes the release two cycles later anyway.
+  set_max_delay -ignore_clock_latency [expr {2 * $period}] -from [get_ports rst_n]
   # Assertion is asynchronous, so its hold check means nothing.
   set_false_path -hold -from [get_ports rst_n]
 }

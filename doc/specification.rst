@@ -505,11 +505,17 @@ The die has three bands from south to north.
    Band           Height (um)  Contents
    ============== ============ ===========================================================
    south row      40 + 417     edge channel, then SB1, BANK2, BANK3 in R0
-   south spine    130          bank stages of BANK2 and BANK3, engine south pins, SB1 read
-   engine band    about 745    ingest and scheduler, ENG0 to ENG3, back-substitution
-   north spine    130          bank stages of BANK0 and BANK1, engine north pins, SB0 read
+   south spine    260          bank stages of BANK2 and BANK3, engine south pins, SB1 read
+   engine band    1,017 + 5    ingest and scheduler, ENG0 to ENG3, back-substitution
+   north spine    260          bank stages of BANK0 and BANK1, engine north pins, SB0 read
    north row      417 + 40     SB0, BANK0, BANK1 in MX, then the edge channel
    ============== ============ ===========================================================
+
+The spines were 130 um at first. The engine abstract blocks met1 to met4, so
+every wire between the west end, the macros and the east end runs in the
+spines, and at 130 um global routing overflowed in about 19,000 cells of its
+grid, spilling over the engines and the north macro row. Each spine is
+therefore 260 um.
 
 Each macro's read port faces its spine, and its write port faces the die
 edge. Write signals and ``addr1[8:2]`` reach a macro through the 60 um gaps

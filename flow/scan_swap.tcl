@@ -16,7 +16,7 @@ proc scan_swap {} {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
     if {![regexp {^sky130_fd_sc_hd__(df(?:xtp|rtp|stp)_\d)$} $master -> base]} continue
-    if {[string match *u_reset_sync/* $name]} {
+    if {[string match {*u_reset_sync[./]*} $name]} {
       incr kept
       continue
     }
@@ -39,7 +39,7 @@ proc scan_swap {} {
   # Check that no plain flop is left
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[regexp {^sky130_fd_sc_hd__(df|edf|dlx|dlr|dlclkp)} $master] && ![string match *u_reset_sync/* [$inst getName]]} {
+    if {[regexp {^sky130_fd_sc_hd__(df|edf|dlx|dlr|dlclkp)} $master] && ![string match {*u_reset_sync[./]*} [$inst getName]]} {
       error "scan_swap: [$inst getName] ($master) has no scan twin"
     }
   }

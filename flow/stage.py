@@ -28,9 +28,9 @@ STAGES = {
 }
 ORDER = ["synth", "floorplan", "gpl", "place", "cts", "grt", "route", "finish", "abstract"]
 
-# Abstracts of the engine: from its placement, so that the top can start, and
-# from its final layout. Both write the same views.
-ABSTRACTS = {"abstract_place": ("place", "3_place"), "abstract": ("finish", "6_final")}
+# Abstracts of the engine: from its placement or its clock tree, so that the
+# top can start early, and from its final layout. All write the same views.
+ABSTRACTS = {"abstract_place": ("place", "3_place"), "abstract_cts": ("cts", "4_cts"), "abstract": ("finish", "6_final")}
 CHECKS = ["check", "report", "handoff"]
 
 

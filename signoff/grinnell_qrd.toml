@@ -1,6 +1,7 @@
 # grinnell_qrd top level
 
 include = ["signoff/grinnell_qrd.limits.toml", "signoff/grinnell_qrd.power.toml"]
+patience = 3
 design = "designs/grinnell_qrd.json"
 
 [files]

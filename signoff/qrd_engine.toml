@@ -1,6 +1,7 @@
 # qrd_engine partition
 
 include = "signoff/qrd_engine.limits.toml"
+patience = 2
 design = "designs/qrd_engine.json"
 
 [files]

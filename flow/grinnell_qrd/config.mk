@@ -43,6 +43,12 @@ export IO_PLACER_V = met2
 
 # Placement
 export PLACE_DENSITY = 0.60
+
+# Clock tree. The stock clustering joined macros up to 2 mm apart under one
+# leaf buffer; keep leaves near their macros.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -macro_clustering_size 2 \
+  -macro_clustering_max_diameter 300
+export QRD_CLOCK_PORT_BUFFER = sky130_fd_sc_hd__clkbuf_16
 export QRD_SCAN_CHAINS = 16 17 18 19
 export QRD_SCAN_SHAPE = west-east
 

@@ -92,4 +92,18 @@ set x1 [expr {round([lindex $columns 0] * $micron)}]
 set x2 [expr {round(([lindex $columns end] + $width) * $micron)}]
 [odb::dbBlockage_create $block $x1 [$core yMin] $x2 [expr {round($::env(QRD_SOUTH_ROW) * $micron)}]] setSoft
 [odb::dbBlockage_create $block $x1 [expr {round(($::env(QRD_NORTH_ROW) + $height) * $micron)}] $x2 [$core yMax]] setSoft
+
+# Keep logic out of the channels between engines, which carry the wires
+# between the two spines. The placer filled them with back-substitution cells,
+# whose wires then overflowed the channels and spilled over the engines.
+set engine_master [[instance_of qrd_engine u_engine0] getMaster]
+set engine_width [expr {[$engine_master getWidth] / double($micron)}]
+set engine_height [expr {[$engine_master getHeight] / double($micron)}]
+set y1 [expr {round($::env(QRD_ENGINE_ROW) * $micron)}]
+set y2 [expr {round(($::env(QRD_ENGINE_ROW) + $engine_height) * $micron)}]
+foreach left [lrange $::env(QRD_ENGINE_COLUMNS) 0 end-1] right [lrange $::env(QRD_ENGINE_COLUMNS) 1 end] {
+  set x1 [expr {round(($left + $engine_width) * $micron)}]
+  set x2 [expr {round($right * $micron)}]
+  [odb::dbBlockage_create $block $x1 $y1 $x2 $y2] setSoft
+}
 puts "macros: [llength [$block getBlockages]] placement blockages"

@@ -25,5 +25,7 @@ export PLACE_DENSITY_LB_ADDON = 0.20
 export QRD_SCAN_CHAINS = 0 1 2 3
 export QRD_SCAN_SHAPE = north
 
-# Routing on met1 to met4, with the lower layers kept for pin access
-export QRD_GRT_ADJUST = met1 0.25 met2 0.15 met3 0.15 met4 0.10
+# Routing on met1 to met4. Keep met1 mostly for pin access, since horizontal
+# wires there shorted to the cells' pins; met2 and met4 carry the vertical load,
+# which overflowed at higher adjustments (runs/engine_route_1.rst).
+export QRD_GRT_ADJUST = met1 0.45 met2 0.15 met3 0.15 met4 0.10
