@@ -108,6 +108,12 @@ if {$mode eq "shift"} {
 } else {
   budget [concat [names scan_in*] [names scan_out*]] $half $half
 }
+if {$mode eq "func"} {
+  # scan_en is held at 0, so scan_in reaches no register. The engines' timing
+  # views cannot show their scan muxes and still time scan_in against the
+  # functional clock; flat timing with the engine netlists finds no such path.
+  set_false_path -from [get_ports scan_in*] -through [get_pins u_engine*/scan_in*]
+}
 
 # Leave scan_en and test_mode free in the flow, so that shift paths are timed
 # and repaired at the functional period. Both are static in every sign-off

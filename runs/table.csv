@@ -12,4 +12,6 @@ top_place_1,grinnell_qrd,place,-5.960,-670.87,0.215,,,364233,uncommitted,"die 32
 top_place_flat,grinnell_qrd,place,-0.924,-25.30,0.580,,,4374451,e6233b5,"21,723 cells flat; die 2853.4 x 2203.0 um; scratch copy without the density and scan_en fixes; area includes macros"
 top_place_2,grinnell_qrd,place,-0.588,-3.36,0.452,,,,uncommitted,"density 0.60 and scan_en budget on the engine placement abstract; 80-stage ripple in the dispatch arbiter"
 top_place_abc_speed,grinnell_qrd,place,-1.995,-97.09,0.411,,,,uncommitted,"scratch run with ABC_AREA=0 for the top; 17,712 cells; 80 endpoints fail in u_backsub rows"
-top_place_3,grinnell_qrd,place,0.412,0.0,0.627,,,,next,"arbiters mapped in ABC runs of their own (SYNTH_KEEP_MODULES); 21,762 own cells"
+top_place_3,grinnell_qrd,place,0.412,0.0,0.627,,,,36f249b,"arbiters mapped in ABC runs of their own (SYNTH_KEEP_MODULES); 21,762 own cells"
+engine_route,qrd_engine,route,-0.663,-1.096,0.007,0,0,360468,132d176,"signoff run; met1/met2/met3/met4 adjustments 0.45/0.15/0.15/0.10; 43,382 cells, 63.0%; route 78 min"
+top_route,grinnell_qrd,route,-1.618,-24.18,-0.543,0,3,7011186,132d176,"signoff run on the engine post-CTS abstract; 260 um spines; hold misses at SRAM inputs; route 53 min"

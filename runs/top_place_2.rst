@@ -29,15 +29,15 @@ rows, so the area script stays.
 
 .. table:: Top level at placement, slow corner, on the engine's placement abstract
 
-   ============================ ============= ============ ============
-   Figure                       Flat, before  ABC speed    Arbiters kept
-   ============================ ============= ============ ============
-   top own cells                21,723        17,712       21,762
-   setup WNS, slow              -0.588 ns     -1.995 ns    +0.412 ns
-   setup TNS, slow              -3.36 ns      -97.09 ns    0
-   hold WNS, slow / fast        +0.452/+0.166 +0.411/+0.139 +0.627/+0.166
-   setup WNS, fast              +3.782 ns     +3.904 ns    +3.640 ns
-   ============================ ============= ============ ============
+   ============================ ============== ============== ==============
+   Figure                       Flat, before   ABC speed      Arbiters kept
+   ============================ ============== ============== ==============
+   top own cells                21,723         17,712         21,762
+   setup WNS, slow              -0.588 ns      -1.995 ns      +0.412 ns
+   setup TNS, slow              -3.36 ns       -97.09 ns      0
+   hold WNS, slow / fast        +0.452/+0.166  +0.411/+0.139  +0.627/+0.166
+   setup WNS, fast              +3.782 ns      +3.904 ns      +3.640 ns
+   ============================ ============== ============== ==============
 
 The worst path is now in the ingest framing (``head`` to ``packet_close``,
 +0.41 ns). The run also took the reset of the weight context register in the

@@ -34,7 +34,8 @@ report_parasitic_annotation
 # Report the whole design
 set setup [worst_slack -max]
 set hold [worst_slack -min]
-puts [format "flat: %s %s setup %.3f hold %.3f" $mode $corner $setup $hold]
+puts [format "flat: %s %s setup %.3f" $mode $corner $setup]
+puts [format "flat: %s %s hold %.3f" $mode $corner $hold]
 
 # Report paths that cross a partition edge
 set boundary {}

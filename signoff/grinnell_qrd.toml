@@ -45,8 +45,9 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is asserted asynchronously and released through the two-stage synchronizer u_reset_sync"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the synchronizer so that the tester controls reset, and rst_n is held high while the chains shift"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_snap_tdata[24]", "s_axis_snap_tdata[25]", "s_axis_snap_tdata[26]", "s_axis_snap_tdata[27]",
+         "s_axis_snap_tdata[28]", "s_axis_snap_tdata[29]", "s_axis_snap_tdata[30]", "s_axis_snap_tdata[31]"]
+reason = "bits 31:24 of a snapshot payload beat are ignored, as the interface defines the beat"

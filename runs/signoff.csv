@@ -1,0 +1,36 @@
+name,figure,value
+grinnell_qrd,bench_cycles,60150
+grinnell_qrd,bench_cycles_per_update,46.67
+grinnell_qrd,bench_solve_latency_max,3498
+grinnell_qrd,bench_window_end_ns,724176
+grinnell_qrd,bench_window_start_ns,90.9
+grinnell_qrd,cell_area_um2,346800
+grinnell_qrd,core_area_um2,6.97818e+06
+grinnell_qrd,die_area_um2,7.01119e+06
+grinnell_qrd,excepted_endpoints,6
+grinnell_qrd,exceptions,7
+grinnell_qrd,hold_slack_ns,-0.542796
+grinnell_qrd,max_delays_ns,24.24
+grinnell_qrd,period_ns,12.12
+grinnell_qrd,power_mw,356.463
+grinnell_qrd,setup_slack_ns,-1.61823
+grinnell_qrd,synth_cells,21752
+grinnell_qrd,timed_endpoints,18847
+grinnell_qrd,wire_length_um,3.10491e+06
+qrd_engine,bench_cycles,60150
+qrd_engine,bench_cycles_per_update,46.67
+qrd_engine,bench_solve_latency_max,3498
+qrd_engine,bench_window_end_ns,724176
+qrd_engine,bench_window_start_ns,90.9
+qrd_engine,cell_area_um2,360468
+qrd_engine,core_area_um2,587393
+qrd_engine,die_area_um2,595231
+qrd_engine,excepted_endpoints,0
+qrd_engine,exceptions,5
+qrd_engine,hold_slack_ns,0.007307
+qrd_engine,period_ns,12.12
+qrd_engine,power_mw,60.0773
+qrd_engine,setup_slack_ns,-0.663464
+qrd_engine,synth_cells,38957
+qrd_engine,timed_endpoints,21619
+qrd_engine,wire_length_um,1.70557e+06
