@@ -6,7 +6,6 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set design $::env(DESIGN_NAME)
-set corner $::env(CORNERS)
 set source $::env(QRD_ABSTRACT_SOURCE)
 set out $::env(QRD_ABSTRACT_OUT)
 file mkdir $out
@@ -23,6 +22,9 @@ if {$source eq "6_final"} {
 }
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -scene $corner -library_name ${design}_$corner $out/${design}_$corner.lib
+# Take the corner from the environment only here, since the top's SDC sets a
+# variable of the same name.
+set view $::env(CORNERS)
+write_timing_model -scene $view -library_name ${design}_$view $out/${design}_$view.lib
 write_abstract_lef -bloat_occupied_layers $out/$design.lef
-puts "abstract: wrote ${design}_$corner.lib and $design.lef from $source"
+puts "abstract: wrote ${design}_$view.lib and $design.lef from $source"
