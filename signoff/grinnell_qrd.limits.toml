@@ -60,3 +60,8 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_cycles_per_update"
 max = 48.0
+
+# outline fixed at RTL freeze: 2852.0 x 2458.34 um
+[[goal]]
+figure = "die_area_um2"
+max = 7011186.0

@@ -24,3 +24,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.36]
+
+# outline fixed at RTL freeze: 585.12 x 1017.28 um, sized for 54% at the floorplan
+[[goal]]
+figure = "die_area_um2"
+max = 595231.0
