@@ -11,10 +11,10 @@ TOP_RESULTS = build/flow/grinnell_qrd/results
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: help designs views derate \
-  engine-synth engine-floorplan engine-gpl engine-place engine-cts engine-grt engine-route engine-finish \
+  engine-synth engine-floorplan engine-gpl engine-place engine-cts engine-grt engine-route engine-eco engine-finish \
   engine-abstract engine-abstract_place engine-abstract_cts engine-check \
-  top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-finish top-check \
-  early ci model unit signoff handoff
+  top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-eco top-finish top-check \
+  early ci model unit signoff handoff check-views
 
 # The top starts from the engine's final abstract, or from its placement or
 # clock tree (ENGINE_VIEW=abstract_place or abstract_cts) while the engine is
@@ -22,9 +22,9 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 ENGINE_VIEW ?= abstract
 
 help:
-	@echo "targets: engine-synth engine-floorplan engine-place engine-cts engine-grt engine-route engine-finish"
+	@echo "targets: engine-synth engine-floorplan engine-place engine-cts engine-grt engine-route engine-eco engine-finish"
 	@echo "         engine-abstract engine-abstract_place engine-check"
-	@echo "         top-synth top-floorplan top-place top-cts top-grt top-route top-finish top-check"
+	@echo "         top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-finish top-check"
 	@echo "         early ci model unit designs views derate"
 
 # Design file lists, kit views and derates
@@ -59,7 +59,10 @@ engine-grt: engine-cts
 engine-route: engine-grt
 	$(STAGE) qrd_engine route
 
-engine-finish: engine-route
+engine-eco: engine-route
+	$(STAGE) qrd_engine eco
+
+engine-finish: engine-eco
 	$(STAGE) qrd_engine finish
 
 engine-abstract: engine-finish
@@ -96,7 +99,10 @@ top-grt: top-cts
 top-route: top-grt
 	$(STAGE) grinnell_qrd route
 
-top-finish: top-route
+top-eco: top-route
+	$(STAGE) grinnell_qrd eco
+
+top-finish: top-eco
 	$(STAGE) grinnell_qrd finish
 
 top-check: top-gpl
@@ -112,6 +118,13 @@ handoff: engine-abstract
 	$(MAKE) --no-print-directory top-finish ENGINE_VIEW=abstract
 	$(STAGE) qrd_engine handoff
 	$(STAGE) grinnell_qrd handoff
+
+# Load the hand-off views in OpenROAD and report their timing. Both targets
+# take another folder from QRD_HANDOFF_DIR.
+QRD_HANDOFF_DIR ?= build/handoff
+
+check-views:
+	$(PYTHON) scripts/check_views.py --views $(QRD_HANDOFF_DIR)
 
 # Both levels from a clean checkout to GDS, their sign-off, and the project's
 # own checks. Every step runs, and the target fails at the end if one failed.

@@ -28,3 +28,16 @@ set view $::env(CORNERS)
 write_timing_model -scene $view -library_name ${design}_$view $out/${design}_$view.lib
 write_abstract_lef -bloat_occupied_layers $out/$design.lef
 puts "abstract: wrote ${design}_$view.lib and $design.lef from $source"
+
+# List the input pins with a diode inside, for the abstract's antenna areas
+set diode_area 0.4347
+set handle [open $out/$design.diodes w]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+  set count 0
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} { incr count }
+  }
+  if {$count} { puts $handle [format "%s %.4f" [$bterm getName] [expr {$count * $diode_area}]] }
+}
+close $handle

@@ -26,18 +26,24 @@ def write(path, text):
 
 # Give every signal input an antenna gate area, so that the router protects
 # the nets into the macro. The kit's LEF states none.
-def lef_copy(text, gate_area):
+def lef_copy(text, gate_area, diodes=None):
     pins = 0
     lines = []
+    name = None
     for line in text.splitlines():
         if line.strip().startswith("VERSION "):
             line = "VERSION 5.7 ;"
         if line.strip().startswith("NAMESCASESENSITIVE"):
             continue
         lines.append(line)
+        opened = re.match(r"\s*PIN\s+(\S+)", line)
+        if opened:
+            name = opened.group(1)
         if re.match(r"\s*DIRECTION\s+INPUT\s*;", line):
             indent = re.match(r"(\s*)", line).group(1)
             lines.append("%sANTENNAGATEAREA %.2f ;" % (indent, gate_area))
+            if diodes and name in diodes:
+                lines.append("%sANTENNADIFFAREA %.4f ;" % (indent, diodes[name]))
             pins += 1
     if pins == 0:
         sys.exit("error: no input pin found in the LEF")
@@ -67,14 +73,20 @@ def main():
     parser = argparse.ArgumentParser(description="run-time copies of the SRAM's LEF and Liberty")
     parser.add_argument("--out", default="build/views")
     parser.add_argument("--gate-area", type=float, default=0.06)
+    parser.add_argument("--diodes", help="pins of the abstract with a diode inside, and its area")
     parser.add_argument("--abstract", help="add antenna gate areas to this abstract LEF in place")
     args = parser.parse_args()
 
     # Abstracts written by OpenROAD carry no antenna values either
     if args.abstract:
-        lef, pins = lef_copy(read(args.abstract), args.gate_area)
+        diodes = {}
+        if args.diodes:
+            for line in read(args.diodes).splitlines():
+                pin, area = line.split()
+                diodes[pin] = float(area)
+        lef, pins = lef_copy(read(args.abstract), args.gate_area, diodes)
         write(args.abstract, lef)
-        print("%d input pins got ANTENNAGATEAREA %.2f" % (pins, args.gate_area))
+        print("%d input pins got ANTENNAGATEAREA %.2f, %d an ANTENNADIFFAREA" % (pins, args.gate_area, len(diodes)))
         return
 
     os.makedirs(args.out, exist_ok=True)

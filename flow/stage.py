@@ -24,9 +24,10 @@ STAGES = {
     "cts": (["do-cts"], "4_cts.odb"),
     "grt": (["do-5_1_grt"], "5_1_grt.odb"),
     "route": (["do-5_2_route", "do-5_3_fillcell", "do-5_route", "do-5_route.sdc"], "5_route.odb"),
+    "eco": ([], "5_4_eco.odb"),
     "finish": (["do-finish", "do-gds"], "6_final.gds"),
 }
-ORDER = ["synth", "floorplan", "gpl", "place", "cts", "grt", "route", "finish", "abstract"]
+ORDER = ["synth", "floorplan", "gpl", "place", "cts", "grt", "route", "eco", "finish", "abstract"]
 
 # Abstracts of the engine: from its placement or its clock tree, so that the
 # top can start early, and from its final layout. All write the same views.
@@ -153,7 +154,11 @@ def execute(level, stage, environment, log):
         for corner in ("slow", "typ", "fast"):
             script(level, "flow/abstract.tcl", log, environment, "CORNERS=%s" % corner)
         run([sys.executable, os.path.join(ROOT, "flow", "sram_views.py"), "--abstract",
-             os.path.join(work(level), "abstract", "qrd_engine.lef")], log, environment)
+             os.path.join(work(level), "abstract", "qrd_engine.lef"),
+             "--diodes", os.path.join(work(level), "abstract", "qrd_engine.diodes")], log, environment)
+        return
+    if stage == "eco":
+        script(level, "flow/eco.tcl", log, environment)
         return
     targets, _ = STAGES[stage]
     run(make_args(level) + targets, log, environment)
@@ -168,27 +173,53 @@ def execute(level, stage, environment, log):
 
 
 def handoff(level, environment):
-    out = os.path.join(ROOT, "build", "handoff", level)
-    os.makedirs(out, exist_ok=True)
-    log = os.path.join(work(level), "handoff.log")
+    root = os.path.abspath(environment.get("QRD_HANDOFF_DIR") or os.path.join(ROOT, "build", "handoff"))
+    out = os.path.join(root, level)
+    if os.path.isdir(out):
+        shutil.rmtree(out)
+    os.makedirs(out)
+    log = os.path.join(root, level + ".log")
     if os.path.isfile(log):
         os.remove(log)
-    print("[%s handoff] writing %s, log %s" % (level, os.path.relpath(out, ROOT), os.path.relpath(log, ROOT)), flush=True)
+    logs = "LOG_DIR=%s" % os.path.join(root, "logs", level)
+    print("[%s handoff] writing %s, log %s" % (level, out, log), flush=True)
+    environment.pop("SIGNOFF_MODE", None)
+    environment.pop("SIGNOFF_CORNER", None)
+
+    # Abstract and timing models, one corner per session
     environment["QRD_ABSTRACT_SOURCE"] = "6_final"
     environment["QRD_ABSTRACT_OUT"] = out
     for corner in ("slow", "typ", "fast"):
-        script(level, "flow/abstract.tcl", log, environment, "CORNERS=%s" % corner)
-    copies = [("6_final.gds", level + ".gds"), ("6_final.v", level + ".v"), ("6_final.spef", level + ".spef"),
-              ("6_final.sdc", level + ".flow.sdc")]
+        script(level, "flow/abstract.tcl", log, environment, "CORNERS=%s" % corner, logs)
+
+    # Netlists, and the SDC of each mode in a session of its own, since a
+    # second read_sdc cannot replace port budgets that name a reference pin
+    environment["QRD_HANDOFF_OUT"] = out
+    for mode in ("func", "shift"):
+        environment["SIGNOFF_MODE"] = mode
+        if mode == "func":
+            environment["QRD_HANDOFF_NETLISTS"] = "1"
+        else:
+            environment.pop("QRD_HANDOFF_NETLISTS", None)
+        script(level, "scripts/handoff_views.tcl", log, environment, logs)
+    environment.pop("SIGNOFF_MODE")
+
+    # Layout and parasitics
+    copies = [("6_final.gds", level + ".gds"), ("6_final.spef", level + ".spef")]
     for name, target in copies:
         path = os.path.join(results(level), name)
         if not os.path.isfile(path):
             sys.exit("error: missing %s" % path)
         shutil.copyfile(path, os.path.join(out, target))
-    shutil.copyfile(os.path.join(ROOT, "constraints", level + ".sdc"), os.path.join(out, level + ".sdc"))
-    shutil.copyfile(os.path.join(ROOT, "constraints", "sram_derate.tcl"), os.path.join(out, "sram_derate.tcl"))
-    for name in sorted(os.listdir(out)):
-        print("  %s" % os.path.join(os.path.relpath(out, ROOT), name))
+
+    # Check that every view was written
+    views = [level + suffix for suffix in (".gds", ".lef", "_slow.lib", "_typ.lib", "_fast.lib", ".v", ".pg.v",
+                                           ".spef", ".func.sdc", ".shift.sdc")]
+    missing = [name for name in views if not os.path.isfile(os.path.join(out, name))]
+    if missing:
+        sys.exit("error: %s handoff did not write %s" % (level, ", ".join(missing)))
+    for name in views:
+        print("  %s" % os.path.join(out, name))
 
 
 def main():

@@ -44,11 +44,13 @@ export IO_PLACER_V = met2
 # Placement
 export PLACE_DENSITY = 0.60
 
-# Clock tree. The stock clustering joined macros up to 2 mm apart under one
-# leaf buffer; keep leaves near their macros.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -macro_clustering_size 2 \
-  -macro_clustering_max_diameter 300
-export QRD_CLOCK_PORT_BUFFER = sky130_fd_sc_hd__clkbuf_16
+# Clock tree: the pin on the north spine's centre line, a trunk of our own
+# (flow/grinnell_qrd/clock_tree.tcl), and the tool's trees below its taps.
+# A cluster diameter of 100 um shortens the gated trees' leaves; a fixed
+# cluster size as well spread each tap's registers over 0.4 ns.
+export QRD_CLOCK_PIN = left 0.7612
+export PRE_CTS_TCL = $(QRD_ROOT)/flow/grinnell_qrd/clock_tree.tcl
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_max_diameter 100 -repair_clock_nets
 export QRD_SCAN_CHAINS = 16 17 18 19
 export QRD_SCAN_SHAPE = west-east
 

@@ -17,6 +17,7 @@ export MAX_ROUTING_LAYER = met4
 export PDN_TCL = $(QRD_ROOT)/flow/qrd_engine/pdn.tcl
 export PRE_IO_PLACEMENT_TCL = $(QRD_ROOT)/flow/pins.tcl
 export QRD_PIN_SIDES = bottom:south_* top:*
+export QRD_CLOCK_PIN = top 0.5
 export IO_PLACER_H = met3
 export IO_PLACER_V = met2
 
@@ -24,8 +25,20 @@ export IO_PLACER_V = met2
 export PLACE_DENSITY_LB_ADDON = 0.20
 export QRD_SCAN_CHAINS = 0 1 2 3
 export QRD_SCAN_SHAPE = north
+export POST_GLOBAL_PLACE_TCL = $(QRD_ROOT)/flow/qrd_engine/port_cells.tcl
+
+# Clock tree, driven from a buffer at the port, since the port's driver alone
+# took 1.85 ns of the 3.70 ns latency at the slow corner
+export QRD_CLOCK_PORT_BUFFER = sky130_fd_sc_hd__clkbuf_16
 
 # Routing on met1 to met4. Keep met1 mostly for pin access, since horizontal
 # wires there shorted to the cells' pins; met2 and met4 carry the vertical load,
 # which overflowed at higher adjustments (runs/engine_route_1.rst).
 export QRD_GRT_ADJUST = met1 0.45 met2 0.15 met3 0.15 met4 0.10
+export PRE_DETAIL_ROUTE_TCL = $(QRD_ROOT)/flow/qrd_engine/edge_keepout.tcl
+export QRD_EDGE_KEEPOUT = 1.5
+
+# Repair keeps a margin on slew and load, for the diodes and wires that
+# routing adds after the last repair before the post-route stage
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
