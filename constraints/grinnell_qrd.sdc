@@ -37,8 +37,13 @@ set inputs {}
 foreach port [all_inputs] {
   if {[get_name $port] ne "clk"} { lappend inputs [get_name $port] }
 }
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [get_ports clk]
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [get_ports $inputs]
+
+# Leave the drivers out when the timing views are written, since
+# write_timing_model would count them into every arc.
+if {![info exists ::env(QRD_NO_DRIVERS)]} {
+  set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [get_ports clk]
+  set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [get_ports $inputs]
+}
 set_load 0.020 [all_outputs]
 set_max_transition 1.0 [current_design]
 
