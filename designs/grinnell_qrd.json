@@ -58,7 +58,9 @@
       "+test=solve_storm",
       "+test=backpressure",
       "+test=corners",
-      "+test=round_robin"
+      "+test=round_robin",
+      "+test=test_mode",
+      "+test=frame_ready"
     ]
   },
   "spec": "doc/specification.rst",

@@ -58,7 +58,9 @@
       "+test=short_frames",
       "+test=solve_storm",
       "+test=backpressure",
-      "+test=corners"
+      "+test=corners",
+      "+test=test_mode",
+      "+test=frame_ready"
     ]
   },
   "spec": "doc/specification.rst",

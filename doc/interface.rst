@@ -120,6 +120,17 @@ Solves leave in the order they are started. A solve of a context always sees
 every update of that context that arrived before it, and none that arrived
 after it.
 
+Solves of different frames start in frame order, because the buffers swap only
+once every solve of the draining frame has started. Within a frame, a solve
+can start when the earlier jobs of its context have finished, and the
+scheduler starts the solves that can start in round-robin order of context
+number, beginning after the context of the last solve started (or at the
+lowest context after reset). The order within a frame therefore depends on
+when the updates finish, and you must match weight packets to contexts by
+``tuser``. If every context with a solve in a frame is idle when that frame
+starts to drain (no job of it in an engine or the readout), the frame's solves
+start in that round-robin order.
+
 Where requests meet
 ===================
 

@@ -204,6 +204,91 @@ def engine_ops():
     write_lines("internal_ops.hex", internal)
 
 
+# Gain adder of the boundary cell
+
+GAIN_WIDTH = 44
+GAIN_ROUNDING = 23
+GAIN_CARRY_BIT = 9
+
+exact_boundary_cell = qm.boundary_cell
+
+
+def product_rows(multiplicand, multiplicand_bits, multiplier, multiplier_bits, offset, width):
+    """Radix-4 Booth rows and the constant row of qrd_engine_product, for unsigned inputs."""
+    mask = (1 << width) - 1
+    digits = (multiplier_bits + 1) // 2
+    row_bits = multiplicand_bits + 1
+    window = multiplier << 1
+    rows = []
+    negative = []
+    for digit in range(digits):
+        bits = (window >> (2 * digit)) & 7
+        one = (bits ^ (bits >> 1)) & 1
+        two = ((bits >> 1) ^ (bits >> 2)) & 1 & ~one
+        sign = bits >> 2
+        selected = (multiplicand if one else 0) | (multiplicand << 1 if two else 0)
+        flip = ((1 - sign) << (row_bits - 1)) | (((1 << (row_bits - 1)) - 1) if sign else 0)
+        row = ((selected ^ flip) << (2 * digit)) & mask
+        if digit:
+            row |= negative[-1] << (2 * digit - 2)
+        rows.append(row)
+        negative.append(sign)
+    constant = offset - sum(1 << (2 * digit + row_bits - 1) for digit in range(digits))
+    if negative[-1]:
+        constant += 1 << (2 * digits - 2)
+    rows.append(constant & mask)
+    return rows
+
+
+def carry_save(rows, outputs, width):
+    """3:2 layers in the order of qrd_engine_product and qrd_engine_csa_tree."""
+    mask = (1 << width) - 1
+    while len(rows) > outputs:
+        groups = len(rows) // 3
+        reduced = []
+        for group in range(groups):
+            a, b, c = rows[3 * group:3 * group + 3]
+            reduced += [a ^ b ^ c, (((a & b) | (a & c) | (b & c)) << 1) & mask]
+        rows = reduced + rows[3 * groups:]
+    return rows
+
+
+def gain_adder_inputs(delta, r):
+    """The two rows that the boundary cell's gain adder sums into delta r + 2^22."""
+    rows = product_rows(delta, 25, r, 20, 1 << (GAIN_ROUNDING - 1), GAIN_WIDTH)
+    rows = carry_save(carry_save(rows, 3, GAIN_WIDTH), 2, GAIN_WIDTH)
+    if sum(rows) % (1 << GAIN_WIDTH) != (delta * r + (1 << (GAIN_ROUNDING - 1))) % (1 << GAIN_WIDTH):
+        raise SystemExit(f"gain adder rows do not sum to delta r for delta {delta}, r {r}")
+    return rows
+
+
+def gain_carry_decides(delta, r, bit=GAIN_CARRY_BIT):
+    """True if a carry generated at this bit of the gain adder runs on into g."""
+    a, b = gain_adder_inputs(delta, r)
+    span = ((1 << GAIN_ROUNDING) - 1) & ~((2 << bit) - 1)
+    return bool((a >> bit) & (b >> bit) & 1) and (a ^ b) & span == span
+
+
+def boundary_without_carry(d, delta, x, k, events=None):
+    """boundary_cell with the carry of the decided bit lost, which takes one off g."""
+    dn, s, delta_next, lz, r, g = exact_boundary_cell(d, delta, x, k)
+    if gain_carry_decides(delta, r):
+        g -= 1
+        s = (qm.sat(qm.shr(g * x[0], 25 - lz), 18), qm.sat(qm.shr(-g * x[1], 25 - lz), 18))
+        ld = d - (d >> k)
+        delta_next = min(qm.rnd(g * ((ld << lz) >> 16), 10), qm.DELTA_ONE)
+    return dn, s, delta_next, lz, r, g
+
+
+def run_without_carry(beats):
+    """Weight beats of a stream when every decided carry of the gain adder is lost."""
+    qm.boundary_cell = boundary_without_carry
+    try:
+        return qm.run_beats(beats)[0]
+    finally:
+        qm.boundary_cell = exact_boundary_cell
+
+
 # Packet streams
 
 class Stream:
@@ -713,6 +798,82 @@ def round_robin():
     return stream
 
 
+def solve_order():
+    stream = Stream()
+    generator = np.random.default_rng(2012)
+    sources = [Source(2012, c) for c in range(qm.CONTEXTS)]
+    for context in generator.permutation(qm.CONTEXTS):
+        stream.snapshot(int(context), sources[int(context)].next())
+    stream.end_of_frame()
+    for context in generator.permutation(qm.CONTEXTS):
+        stream.solve(int(context))
+    stream.end_of_frame()
+
+    # Five solves of neighbouring contexts leave the last start between the lowest and the
+    # highest context of the next set, so round-robin and lowest-first orders differ there
+    for _ in range(12):
+        low = int(generator.integers(0, 12))
+        high = int(generator.integers(28, qm.CONTEXTS))
+        start = int(generator.integers(low + 1, high - 5))
+        between = list(range(start, start + 5))
+        middle = int(generator.choice([c for c in range(low + 1, high) if c not in between]))
+        for context in generator.permutation(between):
+            stream.solve(int(context))
+        stream.end_of_frame()
+        for context in generator.permutation([low, middle, high]):
+            stream.solve(int(context))
+        stream.end_of_frame()
+    return stream
+
+
+def gain_carry():
+    stream = Stream()
+    generator = np.random.default_rng(2011)
+    hits = []
+
+    # Row 1 of a context in the init state takes delta_1 from x_0 and r from x_1 alone
+    print("gain_carry: searching x_0 and x_1")
+    while len(hits) < 4:
+        x_0 = tuple(int(v) for v in generator.integers(-2048, 2048, 2))
+        delta_1 = qm.boundary_cell(qm.D_INIT, qm.DELTA_ONE, (4 * x_0[0], 4 * x_0[1]), qm.K_RESET)[2]
+        for sample in generator.integers(-2048, 2048, (2000, 2)):
+            x_1 = tuple(int(v) for v in sample)
+            r = qm.boundary_cell(qm.D_INIT, delta_1, (4 * x_1[0], 4 * x_1[1]), qm.K_RESET)[4]
+
+            # The carry can reach g only if delta r lies just above a half of its rounding
+            low = delta_1 * r % (1 << GAIN_ROUNDING) - (1 << (GAIN_ROUNDING - 1))
+            if 0 <= low < 1 << (GAIN_CARRY_BIT + 1) and gain_carry_decides(delta_1, r):
+                rest = [(int(a), int(b)) for a, b in generator.integers(-2048, 2048, (qm.SAMPLES - 2, 2))]
+                hits.append([x_0, x_1] + rest)
+                break
+
+    # Give each context the first of them that its own four later updates carry into the weights
+    sources = [Source(2011, c) for c in range(qm.CONTEXTS)]
+    updates = []
+    for context in range(qm.CONTEXTS):
+        later = [sources[context].next() for _ in range(4)]
+        for offset in range(len(hits)):
+            single = Stream()
+            for samples in [hits[(context + offset) % len(hits)]] + later:
+                single.snapshot(context, samples)
+            single.solve(context)
+            if qm.run_beats(single.beats)[0] != run_without_carry(single.beats):
+                updates.append(single.beats[:-1])
+                break
+        else:
+            raise SystemExit(f"gain_carry: no snapshot found whose lost carry shows in context {context}")
+
+    # Every context starts from the init state, so every engine meets the carry
+    for frame in range(5):
+        for context in generator.permutation(qm.CONTEXTS):
+            stream.add(updates[int(context)][6 * frame:6 * frame + 6])
+        stream.end_of_frame()
+    for context in generator.permutation(qm.CONTEXTS):
+        stream.solve(int(context))
+    stream.end_of_frame()
+    return stream
+
+
 SCENARIOS = {
     "workload": workload,
     "reset": reset_traffic,
@@ -723,6 +884,8 @@ SCENARIOS = {
     "corners": corners,
     "backpressure": backpressure,
     "round_robin": round_robin,
+    "solve_order": solve_order,
+    "gain_carry": gain_carry,
 }
 
 CORNER_EVENTS = ("s saturation", "x' saturation", "R' saturation", "w saturation")
@@ -784,6 +947,32 @@ def check_stream(name, stream, output):
               f"{len(stream.zero_solves)} solves after init are zero")
 
 
+def check_gain_carry(name, stream, output):
+    """Fail unless the carry pattern is reached and losing its carry changes the weights."""
+    decided = 0
+
+    def counting(d, delta, x, k, events=None):
+        nonlocal decided
+        result = exact_boundary_cell(d, delta, x, k, events)
+        decided += gain_carry_decides(delta, result[4])
+        return result
+
+    qm.boundary_cell = counting
+    try:
+        qm.run_beats(stream.beats)
+    finally:
+        qm.boundary_cell = exact_boundary_cell
+    if not decided:
+        raise SystemExit(f"{name}: no boundary op decides bit {GAIN_CARRY_BIT} of the gain adder")
+    lost = run_without_carry(stream.beats)
+    same = sorted({beat[1] & 63 for beat in output} - {a[1] & 63 for a, b in zip(output, lost) if a != b})
+    if same:
+        raise SystemExit(f"{name}: losing the carry at bit {GAIN_CARRY_BIT} of the gain adder leaves the weights of "
+                         f"contexts {same} unchanged")
+    print(f"  {decided} boundary ops decide bit {GAIN_CARRY_BIT} of the gain adder, and losing that carry changes "
+          f"the weights of every context")
+
+
 def write_scenario(name, stream):
     events = collections.Counter()
     output, updates = qm.run_beats(stream.beats, events)
@@ -801,6 +990,8 @@ def write_scenario(name, stream):
         if missing:
             raise SystemExit(f"corners: not reached: {', '.join(missing)}")
         check_limits(name, stream, output)
+    if name == "gain_carry":
+        check_gain_carry(name, stream, output)
     write_lines(f"{name}.snap.hex", [qm.format_snap_line(*beat) for beat in stream.beats])
     write_lines(f"{name}.wgt.hex", [qm.format_weight_line(*beat) for beat in output])
     write_lines(f"{name}.len.hex", [f"{value:08x}" for value in (len(stream.beats), len(output), updates)])

@@ -8,21 +8,33 @@ module grinnell_qrd_tb;
 
   localparam int MAX_BEATS = 1 << 17;
   localparam int MAX_WEIGHTS = 1 << 16;
+  localparam int MAX_SOLVES = 1 << 14;
   localparam int MAIN = 0;
   localparam int ALT = 1;
   localparam int RESET_CYCLES = 4;
   localparam int RELEASE_CYCLES = 3;
+  localparam int TEST_RELEASE_CYCLES = 1;
   localparam int DRAIN_CYCLES = 400;
   localparam int PROGRESS_CYCLES = 5000;
   localparam int ERROR_LIMIT = 10;
   localparam int JUNK_BEATS = 8000;
   localparam real UPDATE_CYCLES_LIMIT = 48.0;
+  localparam int BURST_PERIOD = 2500;
+  localparam int BURST_LOW = 1200;
+
+  // Started solves that may not have begun a weight packet yet. The design holds three
+  // (readout, finished sums, waiting start), and one more covers the order of the monitors.
+  localparam int SOLVES_UNSEEN = 4;
+
+  // A solve is released once this many later solves have started
+  localparam int SOLVES_IN_FLIGHT = 4;
 
   // Weight ready modes
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_STRETCH = 2;
   localparam int READY_LOW = 3;
+  localparam int READY_BURSTS = 4;
 
   real period_ns = 12.12;
   logic clk = 1'b0;
@@ -83,6 +95,7 @@ module grinnell_qrd_tb;
   string first_error = "";
   longint first_error_cycle = 0;
   int after_release = 0;
+  int release_cycles = RELEASE_CYCLES;
   logic reset_acted = 1'b0;
 
   // Driver state
@@ -114,6 +127,41 @@ module grinnell_qrd_tb;
   longint last_weight_cycle = -1;
   realtime first_snap_time = 0;
   realtime last_weight_time = 0;
+
+  // Frame model of the snapshot port, rebuilt from the accepted beats
+  logic parse_active = 1'b0;
+  int parse_count = 0;
+  int parse_context = 0;
+  logic [CONTEXTS-1:0] slot_configure = '0;
+  logic [CONTEXTS-1:0] slot_snapshot = '0;
+  logic [CONTEXTS-1:0] slot_solve = '0;
+  logic [CONTEXTS-1:0] last_job_solve = '0;
+  int fill_frame = 0;
+  int frame_solves = 0;
+  int committed_solves = 0;
+  int close_required [$];
+  int close_beats [$];
+  int frame_closes = 0;
+  int swaps_checked = 0;
+  int swap_wait_cycles = 0;
+  int swap_wait_longest = 0;
+  int swap_wait_now = 0;
+
+  // Solves in the order they were accepted
+  int log_context [MAX_SOLVES];
+  int log_frame [MAX_SOLVES];
+  logic log_after_solve [MAX_SOLVES];
+  int log_count = 0;
+  int log_head = 0;
+  int next_open [CONTEXTS];
+  int packets_begun = 0;
+  int last_packet [CONTEXTS];
+  int last_packet_context = -1;
+  int output_frame = -1;
+  int order_plan [$];
+  int ordered_frames = 0;
+  int ordered_packets = 0;
+  int framed_packets = 0;
 
   function automatic logic [64:0] snap_beat(int set, int index);
     if (set == MAIN) begin
@@ -350,6 +398,214 @@ module grinnell_qrd_tb;
     end
   endfunction
 
+  // Forget every frame and solve, as a reset of the design does
+  function automatic void clear_frames();
+    parse_active = 1'b0;
+    slot_configure = '0;
+    slot_snapshot = '0;
+    slot_solve = '0;
+    last_job_solve = '0;
+    fill_frame = 0;
+    frame_solves = 0;
+    committed_solves = 0;
+    close_required.delete();
+    close_beats.delete();
+    swap_wait_now = 0;
+    log_count = 0;
+    log_head = 0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      next_open[c] = 0;
+      last_packet[c] = -1;
+    end
+    packets_begun = 0;
+    last_packet_context = -1;
+    output_frame = -1;
+    order_plan.delete();
+  endfunction
+
+  // Apply the slot rules to a completed packet, which goes into the next frame if it closes one
+  function automatic void frame_packet(logic [7:0] code, int context_id);
+    logic close;
+    case (code)
+      CODE_CONFIGURE: close = slot_configure[context_id] || slot_snapshot[context_id] || slot_solve[context_id];
+      CODE_SNAPSHOT: close = slot_snapshot[context_id] || slot_solve[context_id];
+      CODE_SOLVE: close = slot_solve[context_id];
+      default: close = 1'b1;
+    endcase
+    if (close) begin
+      close_required.push_back(committed_solves - frame_solves);
+      close_beats.push_back(0);
+      frame_closes++;
+      fill_frame++;
+      frame_solves = 0;
+      slot_configure = '0;
+      slot_snapshot = '0;
+      slot_solve = '0;
+    end
+
+    case (code)
+      CODE_CONFIGURE: begin
+        slot_configure[context_id] = 1'b1;
+        last_job_solve[context_id] = 1'b0;
+      end
+      CODE_SNAPSHOT: begin
+        slot_snapshot[context_id] = 1'b1;
+        last_job_solve[context_id] = 1'b0;
+      end
+      CODE_SOLVE: begin
+        if (log_count == MAX_SOLVES) begin
+          report_error($sformatf("more than %0d solves since the last reset", MAX_SOLVES));
+          return;
+        end
+        slot_solve[context_id] = 1'b1;
+        log_context[log_count] = context_id;
+        log_frame[log_count] = fill_frame;
+        log_after_solve[log_count] = last_job_solve[context_id];
+        log_count++;
+        last_job_solve[context_id] = 1'b1;
+        committed_solves++;
+        frame_solves++;
+      end
+      default: begin
+      end
+    endcase
+  endfunction
+
+  // Parse one accepted beat with the drop rules
+  function automatic void frame_beat(logic [63:0] data, logic last);
+    logic [7:0] code;
+    int context_id;
+    code = data[63:56];
+    context_id = int'(data[5:0]);
+    if (code != 8'h00) begin
+      parse_active = 1'b0;
+      if (code == CODE_SNAPSHOT && context_id < CONTEXTS && !last) begin
+        parse_active = 1'b1;
+        parse_count = 0;
+        parse_context = context_id;
+      end else if (code == CODE_CONFIGURE && context_id < CONTEXTS && data[10:8] >= 3'd4 && last) begin
+        frame_packet(code, context_id);
+      end else if (code == CODE_SOLVE && context_id < CONTEXTS && last) begin
+        frame_packet(code, context_id);
+      end else if (code == CODE_END_OF_FRAME && last) begin
+        frame_packet(code, 0);
+      end
+    end else if (parse_active) begin
+      if (parse_count == 4 && last) begin
+        frame_packet(CODE_SNAPSHOT, parse_context);
+      end
+      parse_active = parse_count != 4 && !last;
+      parse_count++;
+    end
+  endfunction
+
+  // Snapshot ready monitor
+  // The ready is registered, so one beat can still be taken after the beat that closes a frame.
+  // From then on a high s_axis_snap_tready means that the buffers swapped, which needs every
+  // solve of the draining frame started, and a started solve soon begins its weight packet.
+  always @(posedge clk) begin
+    if (!rst_n || !reset_acted) begin
+      clear_frames();
+    end else begin
+      if (close_required.size() > 0 && close_beats[0] >= 1) begin
+        if (s_axis_snap_tready === 1'b1) begin
+          if (close_required[0] > packets_begun + SOLVES_UNSEEN) begin
+            report_error($sformatf("s_axis_snap_tready rose after frame %0d closed, with %0d solves before that frame and only %0d weight packets begun",
+                                   fill_frame - close_required.size(), close_required[0], packets_begun));
+          end
+          swaps_checked++;
+          swap_wait_now = 0;
+          void'(close_required.pop_front());
+          void'(close_beats.pop_front());
+        end else if (close_required[0] > packets_begun + SOLVES_UNSEEN) begin
+          swap_wait_cycles++;
+          swap_wait_now++;
+          if (swap_wait_now > swap_wait_longest) begin
+            swap_wait_longest = swap_wait_now;
+          end
+        end
+      end
+      if (s_axis_snap_tvalid && s_axis_snap_tready) begin
+        foreach (close_beats[i]) begin
+          close_beats[i]++;
+        end
+        frame_beat(s_axis_snap_tdata, s_axis_snap_tlast);
+      end
+    end
+  end
+
+  // Predict the start order of a frame whose solving contexts are all idle when it swaps in.
+  // A context is idle if its last job was a solve that enough later solves have released.
+  function automatic void plan_order(int frame);
+    logic [CONTEXTS-1:0] members;
+    logic idle;
+    int context_id;
+
+    members = '0;
+    idle = 1'b1;
+    order_plan.delete();
+    while (log_head < log_count && log_frame[log_head] < frame) begin
+      log_head++;
+    end
+    for (int i = log_head; i < log_count && log_frame[i] == frame; i++) begin
+      context_id = log_context[i];
+      members[context_id] = 1'b1;
+      if (!log_after_solve[i] || last_packet[context_id] < 0 || packets_begun - last_packet[context_id] - 1 < SOLVES_IN_FLIGHT) begin
+        idle = 1'b0;
+      end
+    end
+    if (!idle || $countones(members) < 2) begin
+      return;
+    end
+
+    // Round-robin order from the context after the last solve
+    for (int step = 1; step <= CONTEXTS; step++) begin
+      context_id = (last_packet_context + step + CONTEXTS) % CONTEXTS;
+      if (members[context_id]) begin
+        order_plan.push_back(context_id);
+      end
+    end
+    ordered_frames++;
+  endfunction
+
+  // Check the start order of a new weight packet against the frames of the accepted solves
+  function automatic void check_solve_order(int context_id);
+    int frame;
+    if (context_id >= CONTEXTS) begin
+      return;
+    end
+    while (next_open[context_id] < log_count && log_context[next_open[context_id]] != context_id) begin
+      next_open[context_id]++;
+    end
+    if (next_open[context_id] == log_count) begin
+      report_error($sformatf("weight packet of context %0d, for which no solve is open", context_id));
+      return;
+    end
+
+    frame = log_frame[next_open[context_id]];
+    next_open[context_id]++;
+    if (frame < output_frame) begin
+      report_error($sformatf("solve of context %0d from frame %0d left after a solve of frame %0d", context_id, frame, output_frame));
+    end else if (frame > output_frame) begin
+      output_frame = frame;
+      plan_order(frame);
+    end
+    if (order_plan.size() > 0) begin
+      if (order_plan[0] != context_id) begin
+        report_error($sformatf("solves of frame %0d leave out of round-robin order: context %0d after context %0d, expected %0d",
+                               frame, context_id, last_packet_context, order_plan[0]));
+        order_plan.delete();
+      end else begin
+        void'(order_plan.pop_front());
+        ordered_packets++;
+      end
+    end
+    last_packet[context_id] = packets_begun;
+    last_packet_context = context_id;
+    packets_begun++;
+    framed_packets++;
+  endfunction
+
   // Snapshot stream driver
   always @(posedge clk) begin
     logic [64:0] beat;
@@ -390,6 +646,9 @@ module grinnell_qrd_tb;
       end
       READY_LOW: begin
         m_axis_wgt_tready <= 1'b0;
+      end
+      READY_BURSTS: begin
+        m_axis_wgt_tready <= cycle % longint'(BURST_PERIOD) >= longint'(BURST_LOW);
       end
       default: begin
         // Start long stalls only while a weight waits, so they back up the readout.
@@ -438,6 +697,9 @@ module grinnell_qrd_tb;
       open_context = context_id;
       open_index = weight_index + 1;
     end
+    if (weight_index == 0) begin
+      check_solve_order(context_id);
+    end
 
     if (!compare_weights) begin
       return;
@@ -479,7 +741,7 @@ module grinnell_qrd_tb;
   always @(posedge clk) begin
     if (!reset_acted) begin
       reset_acted = !rst_n;
-    end else if (!rst_n || after_release < RELEASE_CYCLES) begin
+    end else if (!rst_n || after_release < release_cycles) begin
       if (s_axis_snap_tready !== 1'b0) begin
         report_error("s_axis_snap_tready is not low during reset or the synchronizer delay");
       end
@@ -519,7 +781,7 @@ module grinnell_qrd_tb;
 
     if (!rst_n) begin
       after_release = 0;
-    end else if (after_release < RELEASE_CYCLES + 1) begin
+    end else if (after_release < release_cycles + 1) begin
       after_release++;
     end
   end
@@ -564,9 +826,9 @@ module grinnell_qrd_tb;
       step();
       edges++;
     end
-    if (edges != RELEASE_CYCLES + 1) begin
+    if (edges != release_cycles + 1) begin
       report_error($sformatf("header offered as the %s reset ended was taken at rising edge %0d after the release, not %0d", which,
-                             edges, RELEASE_CYCLES + 1));
+                             edges, release_cycles + 1));
     end
   endtask
 
@@ -782,6 +1044,94 @@ module grinnell_qrd_tb;
     end
   endtask
 
+  // Fill the alternate set with a frame that configures every context to k = 7
+  task automatic make_configures();
+    for (int c = 0; c < CONTEXTS; c++) begin
+      snap_alt[c] = {4'b0001, CODE_CONFIGURE, 45'd0, 3'd7, 2'd0, 6'(c)};
+    end
+    snap_alt[CONTEXTS] = {4'b0001, CODE_END_OF_FRAME, 56'd0};
+    set_name[ALT] = "configures";
+    for (int c = 0; c < CONTEXTS; c++) begin
+      expected_count[ALT][c] = 0;
+      first_line[ALT][c] = -1;
+    end
+    beat_count[ALT] = CONTEXTS + 1;
+    weight_count[ALT] = 0;
+    update_count[ALT] = 0;
+    solve_count[ALT] = 0;
+  endtask
+
+  // test_mode: the reset bypasses the synchronizer, and the first header is taken one cycle after release
+  task automatic test_test_mode();
+    int target;
+    load_set(MAIN, "gain_carry");
+    if (!is_snapshot_header(snap_beat(MAIN, 0))) begin
+      finish_fail("gain_carry does not begin with a snapshot");
+    end
+
+    for (int pass = 0; pass < 2; pass++) begin
+      // Set k = 7 everywhere and leave updates of the set in flight before the second reset,
+      // which must bring back k = 4 and the init state
+      if (pass == 1) begin
+        make_configures();
+        target = $urandom_range(beat_count[MAIN] - 10, beat_count[MAIN] / 2);
+        arm_watchdog(run_budget(MAIN, 1));
+        restart_checker(ALT);
+        compare_weights = 1'b0;
+        ready_mode = READY_RANDOM;
+        ready_percent = 50;
+        drive_set = ALT;
+        drive_index = 0;
+        drive_end = beat_count[ALT];
+        while (drive_index < drive_end) begin
+          step();
+        end
+        drive_set = MAIN;
+        drive_index = 0;
+        drive_end = beat_count[MAIN];
+        while (drive_index < target) begin
+          step();
+        end
+        #(period_ns * $urandom_range(60, 5) / 100.0);
+        $display("test mode reset after %0d snapshot beats, weight valid %0b", drive_index, m_axis_wgt_tvalid);
+      end
+
+      pulse_reset();
+      ready_mode = READY_ALWAYS;
+      arm_watchdog(run_budget(MAIN, 1));
+      restart_checker(MAIN);
+      drive_end = beat_count[MAIN];
+      offer_first_beat(MAIN);
+      check_first_accept(pass == 0 ? "first" : "mid-traffic");
+      finish_set(MAIN);
+    end
+  endtask
+
+  // frame_ready: the weights stop in long bursts, so closed frames wait on solves that cannot start
+  task automatic test_frame_ready();
+    load_set(MAIN, "solve_storm");
+    ready_mode = READY_BURSTS;
+    run_set(MAIN, 0, 3);
+    if (swaps_checked == 0 || swap_wait_cycles == 0) begin
+      report_error($sformatf("no closed frame waited on unstarted solves (%0d swaps checked)", swaps_checked));
+    end
+  endtask
+
+  // round_robin: sets of idle contexts compete for dispatch and then for the readout, whose
+  // round-robin order solve_order shows by solving around the context of the last start
+  task automatic test_round_robin();
+    int frames_before;
+    test_plain("round_robin");
+    pulse_reset();
+    load_set(MAIN, "solve_order");
+    frames_before = ordered_frames;
+    run_set(MAIN, 0, 1);
+    if (ordered_frames - frames_before < 12) begin
+      report_error($sformatf("solve_order gave %0d frames of idle solving contexts to check, not at least 12",
+                             ordered_frames - frames_before));
+    end
+  endtask
+
   task automatic test_plain(string name);
     load_set(MAIN, name);
     run_set(MAIN, 0, 1);
@@ -802,6 +1152,12 @@ module grinnell_qrd_tb;
       void'($urandom(seed));
     end
     $display("test %s, clock period %0.3f ns", test_name, period_ns);
+
+    // Hold test_mode from the start, so that every reset of the run bypasses the synchronizer
+    if (test_name == "test_mode") begin
+      test_mode = 1'b1;
+      release_cycles = TEST_RELEASE_CYCLES;
+    end
 
     fork
       forever begin
@@ -824,10 +1180,16 @@ module grinnell_qrd_tb;
       "ordering": test_plain("ordering");
       "short_frames": test_plain("short_frames");
       "corners": test_plain("corners");
-      "round_robin": test_plain("round_robin");
+      "round_robin": test_round_robin();
+      "test_mode": test_test_mode();
+      "frame_ready": test_frame_ready();
       default: finish_fail({"unknown test ", test_name});
     endcase
 
+    $display("frame ready: %0d frame closes, %0d swaps checked, %0d cycles waiting on unstarted solves (longest %0d)",
+             frame_closes, swaps_checked, swap_wait_cycles, swap_wait_longest);
+    $display("solve order: %0d weight packets in frame order, %0d packets of %0d frames in round-robin order",
+             framed_packets, ordered_packets, ordered_frames);
     $display("FIGURE cycles %0d", cycle);
     if (errors > 0) begin
       finish_fail($sformatf("%0d errors, first at cycle %0d: %s", errors, first_error_cycle, first_error));
