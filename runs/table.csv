@@ -15,3 +15,4 @@ top_place_abc_speed,grinnell_qrd,place,-1.995,-97.09,0.411,,,,uncommitted,"scrat
 top_place_3,grinnell_qrd,place,0.412,0.0,0.627,,,,36f249b,"arbiters mapped in ABC runs of their own (SYNTH_KEEP_MODULES); 21,762 own cells"
 engine_route,qrd_engine,route,-0.663,-1.096,0.007,0,0,360468,132d176,"signoff run; met1/met2/met3/met4 adjustments 0.45/0.15/0.15/0.10; 43,382 cells, 63.0%; route 78 min"
 top_route,grinnell_qrd,route,-1.618,-24.18,-0.543,0,3,7011186,132d176,"signoff run on the engine post-CTS abstract; 260 um spines; hold misses at SRAM inputs; route 53 min"
+engine_route_2,qrd_engine,route,0.581,0.0,0.035,0,0,362570,682139c,"signoff run --record without the ECO; port cells at pins, clock pin mid-north with clkbuf_16, 1.5 um edge keep-out; 61.7%; route 49.8 min; 574 slew misses"
