@@ -145,7 +145,7 @@ Where requests meet
    two jobs of one context                  run in the order init, configure, snapshot, solve, one at a time
    update of a context after a solve        starts after the solve's last read is issued
    solve of a context after an update       starts after the update's done_valid
-   jobs of different contexts               order is free
+   jobs of different contexts               updates: order is free; solves: as in Weight stream
    frame close and buffer swap              close first, swap when the draining buffer is read out
    snapshot for a context in a closed frame goes to the next frame, waits for the swap
    two dispatches to one shadow set         cannot happen: one credit per engine and bank

@@ -1,45 +1,20 @@
 # Post-route repair
 
+# One round of timing and electrical repair on a routed database, with
+# incremental global and detailed routing of the nets it changed
+
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+set source $::env(QRD_ECO_SOURCE)
+load_design $source.odb 5_route.sdc
 set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
 
-# Extract each corner with the kit's rules for it, slow wires for the slow
-# cells, and the kit's documented contact resistances, which the platform's
-# wire model lacks
-proc extract_and_read {name} {
-  foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-  }
-  define_process_corner -ext_model_index 0 X
-  foreach corner $::env(CORNERS) {
-    set rules [dict get {slow max typ nom fast min} $corner]
-    extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
-    write_spef $::env(RESULTS_DIR)/${name}_$corner.spef
-  }
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/${name}_$corner.spef
-  }
+# Time the routed layout with the wires that flow/eco_extract.tcl extracted
+# from it, with the timing set-up of flow/eco_timing.tcl.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/${source}_$corner.spef
 }
-
-proc eco_report {title} {
-  puts "eco: $title"
-  foreach corner $::env(CORNERS) {
-    puts [format "eco:   %-5s setup WNS %8.3f TNS %9.3f  hold WNS %8.3f TNS %9.3f ns" $corner \
-      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
-      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
-  }
-  report_check_types -max_slew -max_capacitance -violators
-}
-
-# Time the routed layout with its extracted wires. The SDC is read again so
-# that the port budgets count from the routed clock arrival.
-extract_and_read 5_4_eco_before
-set ::clock_tree_built 1
-read_sdc $::env(QRD_SDC)
-set_propagated_clock [all_clocks]
-eco_report "before repair"
+source $::env(QRD_ROOT)/flow/eco_timing.tcl
 
 # Keep a record of every cell's place and master, and of every net's pins
 proc net_pins {net} {
@@ -102,21 +77,6 @@ foreach inst [$block getInsts] {
 }
 global_route -end_incremental
 
-# Unroute the nets that hold a point with an extension as well. The router
-# stops on some of them when it reads its own wires back (DRT-1010, a
-# non-orthogonal wire).
-set decoder [odb::dbWireDecoder]
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire eq "NULL" || [$net isSpecial]} continue
-  $decoder begin $wire
-  for {set op [$decoder next]} {$op != 12} {set op [$decoder next]} {
-    if {$op == 5} {
-      dict set changed [$net getName] $net
-      break
-    }
-  }
-}
 foreach net [dict values $changed] {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -139,8 +99,4 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-# Time the result
-extract_and_read 5_4_eco
-eco_report "after repair"
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-file copy -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_route.odb

@@ -158,7 +158,7 @@ def execute(level, stage, environment, log):
              "--diodes", os.path.join(work(level), "abstract", "qrd_engine.diodes")], log, environment)
         return
     if stage == "eco":
-        script(level, "flow/eco.tcl", log, environment)
+        eco(level, log, environment)
         return
     targets, _ = STAGES[stage]
     run(make_args(level) + targets, log, environment)
@@ -170,6 +170,30 @@ def execute(level, stage, environment, log):
     if stage in reported:
         environment["QRD_REPORT_STAGE"] = reported[stage]
         script(level, "flow/report_place.tcl", log, environment)
+
+
+# Post-route repair in rounds: time the routed database with extracted wires,
+# and repair it while anything misses. Extraction runs in a session of its
+# own (flow/eco_extract.tcl), since the router cannot read the wires back in
+# the session that extracted them.
+ECO_ROUNDS = 3
+
+
+def eco(level, log, environment):
+    source = "5_3_fillcell"
+    for done in range(ECO_ROUNDS + 1):
+        environment["QRD_ECO_SOURCE"] = source
+        script(level, "flow/eco_extract.tcl", log, environment)
+        with open(os.path.join(results(level), source + ".misses")) as handle:
+            misses = int(handle.read())
+        print("  eco: %s has %d misses after %d repair rounds" % (source, misses, done), flush=True)
+        if misses == 0 or done == ECO_ROUNDS:
+            break
+        script(level, "flow/eco.tcl", log, environment)
+        source = "5_4_eco"
+    if source != "5_4_eco":
+        shutil.copyfile(os.path.join(results(level), source + ".odb"), os.path.join(results(level), "5_4_eco.odb"))
+    shutil.copyfile(os.path.join(results(level), "5_4_eco.odb"), os.path.join(results(level), "5_route.odb"))
 
 
 def handoff(level, environment):

@@ -10,7 +10,11 @@ import sys
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 MODES = ("func", "shift")
 CORNERS = ("ss_100C_1v60", "ff_n40C_1v95")
-LINE = re.compile(r"^flat: (\S+) (\S+) (setup|hold|boundary setup|boundary hold) (-?\d+\.\d+)\s*$")
+ENGINES = ("u_engine0", "u_engine1", "u_engine2", "u_engine3")
+CHECKS = ["setup", "hold", "boundary setup", "boundary hold"] + \
+    ["%s %s" % (engine, check) for engine in ENGINES for check in ("setup", "hold")]
+LINE = re.compile(r"^flat: (\S+) (\S+) (setup|hold|boundary setup|boundary hold|u_engine\d (?:setup|hold)) "
+                  r"(-?\d+\.\d+)\s*$")
 
 
 def level_files(signoff, level, corner):
@@ -50,7 +54,7 @@ def session(args, mode, corner):
             if not found:
                 sys.exit("error: unparsed line in %s: %s" % (log, line))
             figures[found.group(3)] = float(found.group(4))
-    missing = {"setup", "hold", "boundary setup", "boundary hold"} - set(figures)
+    missing = set(CHECKS) - set(figures)
     if missing:
         sys.exit("error: %s lacks %s" % (log, ", ".join(sorted(missing))))
     return figures
@@ -74,6 +78,9 @@ def main():
             print("flat_timing: %s %s setup %+.3f hold %+.3f, across the edge setup %+.3f hold %+.3f"
                   % (mode, corner, figures["setup"], figures["hold"], figures["boundary setup"],
                      figures["boundary hold"]), flush=True)
+            for engine in ENGINES:
+                print("flat_timing: %s %s %s across its edge setup %+.3f hold %+.3f"
+                      % (mode, corner, engine, figures[engine + " setup"], figures[engine + " hold"]), flush=True)
 
     # Judge the slack
     failing = [(mode, corner, name, value) for mode, corner, figures in rows

@@ -50,6 +50,16 @@ foreach delay {max min} {
   puts [format "flat: %s %s boundary %s %.3f" $mode $corner $check $slack]
 }
 
+# Report the paths across each engine's edge, one position at a time
+foreach engine $engines {
+  foreach delay {max min} {
+    set paths [find_timing_paths -through [get_pins $engine/*] -path_delay $delay -group_path_count 1 -sort_by_slack]
+    if {![llength $paths]} { error "flat_timing: no $delay path crosses the edge of $engine" }
+    set check [expr {$delay eq "max" ? "setup" : "hold"}]
+    puts [format "flat: %s %s %s %s %.3f" $mode $corner $engine $check [get_property [lindex $paths 0] slack]]
+  }
+}
+
 # Keep the worst paths
 set report $out/$mode-$corner.rpt
 report_checks -path_delay max -group_path_count 5 -sort_by_slack > $report

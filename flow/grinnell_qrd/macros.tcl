@@ -106,4 +106,9 @@ foreach left [lrange $::env(QRD_ENGINE_COLUMNS) 0 end-1] right [lrange $::env(QR
   set x2 [expr {round($right * $micron)}]
   [odb::dbBlockage_create $block $x1 $y1 $x2 $y2] setSoft
 }
+# The same for the channel east of the last engine, whose north mouth
+# overflowed once its logic crowded in (131 overflow at global route, all
+# within 150 um of that corner)
+set x1 [expr {round(([lindex $::env(QRD_ENGINE_COLUMNS) end] + $engine_width) * $micron)}]
+[odb::dbBlockage_create $block $x1 $y1 [$core xMax] $y2] setSoft
 puts "macros: [llength [$block getBlockages]] placement blockages"
