@@ -22,15 +22,15 @@ qrd_engine,bench_cycles_per_update,46.67
 qrd_engine,bench_solve_latency_max,3498
 qrd_engine,bench_window_end_ns,724176
 qrd_engine,bench_window_start_ns,90.9
-qrd_engine,cell_area_um2,362573
+qrd_engine,cell_area_um2,363990
 qrd_engine,core_area_um2,587393
 qrd_engine,die_area_um2,595231
 qrd_engine,excepted_endpoints,0
 qrd_engine,exceptions,5
-qrd_engine,hold_slack_ns,0.034821
+qrd_engine,hold_slack_ns,0.044814
 qrd_engine,period_ns,12.12
-qrd_engine,power_mw,59.7462
-qrd_engine,setup_slack_ns,0.581439
+qrd_engine,power_mw,59.9105
+qrd_engine,setup_slack_ns,0.585351
 qrd_engine,synth_cells,38957
 qrd_engine,timed_endpoints,21619
-qrd_engine,wire_length_um,1.66088e+06
+qrd_engine,wire_length_um,1.65985e+06

@@ -56,7 +56,12 @@ export QRD_SCAN_SHAPE = west-east
 
 # Routing on met1 to met5. Long nets between partitions get antenna diodes,
 # which slow their edges, so repair keeps half the slew limit in hand.
-export QRD_GRT_ADJUST = met1 0.45 met2 0.35 met3 0.1 met4 0.1 met5 0.1
+# met2 keeps a quarter for pin access: with a third, the channel between
+# u_engine1 and u_engine2, which carries the wires between the spines, ran
+# over into the engines' gcells (377 overflow). A region adjustment for the
+# channels alone is broken in this OpenROAD: any value gave met2 37 times its
+# tracks.
+export QRD_GRT_ADJUST = met1 0.45 met2 0.25 met3 0.1 met4 0.1 met5 0.1
 # The first route has no overflow. Repair then adds buffers in the channels
 # between the engines, and a scratch run stopped there on 47 gcells with one
 # wire over (GRT-0232), over the met5 straps where they cross an engine. Let
