@@ -79,3 +79,28 @@ balances against; the engine's timing views carry it.
 
    The signed-off engine, drawn by ``scripts/layout_picture.py`` from
    ``6_final.odb``.
+
+Hand-off views
+==============
+
+``python3 flow/stage.py qrd_engine handoff`` wrote the engine's views from
+this layout into ``build/handoff/qrd_engine/`` (GDS, LEF, Liberty at ss, tt
+and ff from one session each, plain and power-aware netlists, SPEF, and the
+``func`` and ``shift`` SDC). ``scripts/check_views.py`` loaded them; it
+failed as a whole only because the top's views were not written yet:
+
+.. code-block:: text
+
+   check_views:   level         mode   corner         setup ns   hold ns
+   check_views:   qrd_engine    func   ss_100C_1v60      1.013     0.309
+   check_views:   qrd_engine    func   tt_025C_1v80      2.969     0.106
+   check_views:   qrd_engine    func   ff_n40C_1v95      3.487     0.037
+   check_views:   qrd_engine    shift  ss_100C_1v60     28.893     0.309
+   check_views:   qrd_engine    shift  tt_025C_1v80     30.849     0.106
+   check_views:   qrd_engine    shift  ff_n40C_1v95     31.367     0.037
+   check_views: FAIL missing or empty view /work/main/build/handoff/grinnell_qrd/grinnell_qrd.pg.v
+
+The views' setup slack at ss (+1.013 ns) is larger than sign-off's
+(+0.585 ns), because the delivered SPEF is the flow's single extraction with
+the platform's wire model, not the kit's per-corner rules. Their hold slack
+at ff (+0.037 ns) is 8 ps below sign-off's.
