@@ -25,9 +25,12 @@ Global routing: four failures and their causes
    final views, met2 adjustment 0.35      377 overflow              the channel between ``u_engine1`` and
                                                                     ``u_engine2`` ran into the engines' gcells;
                                                                     met2 keeps 0.25 for pin access now
-   final views, met2 adjustment 0.25      0 overflow, then stopped  antenna repair, five rounds at 30%, put 3,030
-                                          after antenna repair      diodes on 1,288 nets; now two rounds at 10%, and
-                                          (GRT-0232)                the detailed router repairs the rest
+   final views, met2 adjustment 0.25      0 overflow, then stopped  the flow's own antenna repair (five rounds, no
+                                          after antenna repair      margin) put 3,030 diodes on 1,288 and 652
+                                          (GRT-0232)                violations; the top now leaves antennas to the
+                                                                    detailed router
+   same, own hook at two rounds, 10%      same 3,030 diodes         the diodes come from the flow's repair, which
+                                                                    runs before the hook; stopped by hand
    ====================================== ========================= ==================================================
 
 A region adjustment for the channels alone would have been the narrower

@@ -69,9 +69,11 @@ export QRD_GRT_ADJUST = met1 0.45 met2 0.25 met3 0.1 met4 0.1 met5 0.1
 # detailed router resolves single-track overflow of this kind.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
-# Antenna repair at global route: two rounds at a 10% margin. Five rounds at
-# 30% put 3,030 diodes on 1,288 nets, and the incremental route after them
-# stopped on congestion (GRT-0232); the detailed router repairs the rest.
-export QRD_ANTENNA_ARGS = -iterations 2 -ratio_margin 10
+# Antenna repair is left to the detailed router. At global route the flow's
+# own repair (five rounds) found 1,288 and then 652 violations from estimated
+# routes and put in 3,030 diodes, and the incremental route after them
+# stopped on congestion (GRT-0232) even with -allow_congestion.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export QRD_ANTENNA_ARGS = none
 export SLEW_MARGIN = 50
 export CAP_MARGIN = 20
