@@ -77,3 +77,40 @@ Clock tree at the end of the ``cts`` stage
    clock_tree: round 4, registers at 6.295 ns, latest group at 6.353 ns
    report: slow setup wns 0.201 tns 0.00 failing 0
    report: fast hold wns 0.041 tns 0.00 failing 0
+
+Clock tree and timing at global route
+=====================================
+
+The fifth attempt (antennas left to the detailed router) routed globally with
+no overflow. The stage's report and ``scripts/clock_report.tcl`` on
+``5_1_grt.odb``, with global-route parasitics, read:
+
+.. code-block:: text
+
+   report: slow setup wns 0.210 tns 0.00 failing 0
+   report: fast hold wns 0.033 tns 0.00 failing 0
+   clock: slow   SRAM clock pins       12 pins  min  5.954  mean  6.037  max  6.147  skew  0.192 ns  slew    86 ps  0 over 1 ns
+   clock: slow   engine clock pins      4 pins  min  3.842  mean  3.926  max  4.023  skew  0.181 ns  slew    58 ps  0 over 1 ns
+   clock: slow   top registers       4070 pins  min  6.049  mean  6.294  max  6.683  skew  0.634 ns  slew   266 ps  0 over 1 ns
+   clock: fast   top registers       4070 pins  min  2.377  mean  2.482  max  2.682  skew  0.305 ns  slew   142 ps  0 over 1 ns
+   clock: slow   port skew  0.258 ns over 157 port registers (u_backsub.m_axis_wgt_tdata[2]$_DFF_P_), mean  6.294 ns
+   clock: fast   port skew  0.098 ns over 157 port registers (u_xbar.bank_rd_addr[10]$_DFF_P_), mean  2.482 ns
+
+.. table:: Top clock, first pass at sign-off against this pass at global route
+
+   ======================================= ======================== ==========================
+   Figure                                  First pass, sign-off     This pass, global route
+   ======================================= ======================== ==========================
+   mean register latency, ss               7.27 ns                  6.29 ns
+   port skew, ss                           0.925 ns                 0.258 ns
+   SRAM clock pins, ss                     6.2 to 11.2 ns           5.95 to 6.15 ns
+   worst SRAM clock pin slew, ss           3.12 ns                  86 ps
+   SRAM pin against its registers, ss                               0.08 to 0.27 ns early
+   engine registers against the mean, ss                            +0.09 to +0.27 ns
+   worst register clock slew, ss / ff                               266 / 142 ps
+   ======================================= ======================== ==========================
+
+The first column is from ``runs/top_signoff_1.rst`` and ``runs/top_cts_1.rst``;
+the second carries estimated wires, not extracted ones. The clock slew limit
+of 150 ps is stated at tt, which this report does not load; at ff it is met
+and at ss it is not, so tt is still to be measured at sign-off.
