@@ -114,3 +114,24 @@ The first column is from ``runs/top_signoff_1.rst`` and ``runs/top_cts_1.rst``;
 the second carries estimated wires, not extracted ones. The clock slew limit
 of 150 ps is stated at tt, which this report does not load; at ff it is met
 and at ss it is not, so tt is still to be measured at sign-off.
+
+Detailed routing
+================
+
+The detailed router took the top to 0 violations in 12.6 min (758 s), against
+53 min for the first pass, and the wire length came to 3.34 m. Its antenna
+repair then took over, since global routing no longer adds diodes:
+
+.. code-block:: text
+
+   Took 758 seconds: detailed_route ... -droute_end_iter 64
+   [INFO GRT-0012] Found 1153 antenna violations.
+   [INFO GRT-0015] Inserted 4798 diodes.
+   [INFO ANT-0002] Found 208 net violations.
+   [INFO GRT-0015] Inserted 1236 diodes.
+   [INFO ANT-0002] Found 60 net violations.
+   [INFO GRT-0015] Inserted 398 diodes.
+
+Each round routes the block again to 0 violations in 10 to 15 minutes. The
+diodes load long nets after the last repair, so the slew repair falls to the
+post-route ECO stage, as on the engine.
