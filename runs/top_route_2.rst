@@ -135,3 +135,39 @@ repair then took over, since global routing no longer adds diodes:
 Each round routes the block again to 0 violations in 10 to 15 minutes. The
 diodes load long nets after the last repair, so the slew repair falls to the
 post-route ECO stage, as on the engine.
+
+After five rounds the detailed router left 0 violations and 18 antenna nets,
+among them long top nets into the engines' ``north_rd_data`` and
+``south_rd_data`` pins (for example ``net12752`` into
+``u_engine0/south_rd_data[18]``), whose diode inside the engine (0.43 um2)
+does not cover the top's wire. The route stage took 96.3 min in all.
+
+Timing of the routed top before its ECO
+=======================================
+
+``flow/eco_extract.tcl`` was run by hand on ``5_3_fillcell.odb`` (the kit's
+extraction rules for each corner, the flow's mode of the SDC, which leaves
+``scan_en`` and ``test_mode`` free). The ECO stage, finish and sign-off did
+not run before this stop.
+
+.. code-block:: text
+
+   eco: 5_3_fillcell slow  setup WNS   -0.654 TNS   -11.605  hold WNS   -0.070 TNS    -0.207 ns
+   eco: 5_3_fillcell fast  setup WNS    3.281 TNS     0.000  hold WNS   -0.042 TNS    -0.236 ns
+   eco: 5_3_fillcell 127 slew and 0 capacitance misses
+
+.. table:: Top, first pass at sign-off against this pass before its ECO
+
+   ============================ ============================ ==========================
+   Figure                       First pass, sign-off          This pass, own extraction
+   ============================ ============================ ==========================
+   setup WNS, ss                -0.579 ns                     -0.654 ns
+   hold WNS, ss / ff            -0.488 / -0.331 ns            -0.070 / -0.042 ns
+   slew misses, ss              1,617                         127
+   router violations            DRC 3 markers at sign-off     0 after routing
+   antenna nets                 3                             18
+   ============================ ============================ ==========================
+
+The setup path has not been read yet. Next: run the ECO stage on this
+layout, read the setup path, buffer the long nets into the engines' read-data
+pins near the pins, then finish and sign off.
