@@ -26,23 +26,8 @@ module fourstate_tb;
   reg [19:0] scan_in = 20'd0;
   wire [19:0] scan_out;
 
-  grinnell_qrd dut (
-    .clk(clk),
-    .rst_n(rst_n),
-    .s_axis_snap_tdata(s_axis_snap_tdata),
-    .s_axis_snap_tvalid(s_axis_snap_tvalid),
-    .s_axis_snap_tlast(s_axis_snap_tlast),
-    .s_axis_snap_tready(s_axis_snap_tready),
-    .m_axis_wgt_tdata(m_axis_wgt_tdata),
-    .m_axis_wgt_tuser(m_axis_wgt_tuser),
-    .m_axis_wgt_tvalid(m_axis_wgt_tvalid),
-    .m_axis_wgt_tlast(m_axis_wgt_tlast),
-    .m_axis_wgt_tready(m_axis_wgt_tready),
-    .scan_en(scan_en),
-    .test_mode(test_mode),
-    .scan_in(scan_in),
-    .scan_out(scan_out)
-  );
+  // Every port of the block is wired to the signal of the same name
+  grinnell_qrd dut (.*);
 
   // Run settings
   reg [67:0] beats [0:MAX_BEATS-1];

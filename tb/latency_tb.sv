@@ -25,22 +25,14 @@ module latency_tb;
   logic m_axis_wgt_tlast;
   logic [19:0] scan_out;
 
+  // The weight sink is always ready and scan is off; every other port is
+  // wired to the signal of the same name
   grinnell_qrd dut (
-    .clk(clk),
-    .rst_n(rst_n),
-    .s_axis_snap_tdata(s_axis_snap_tdata),
-    .s_axis_snap_tvalid(s_axis_snap_tvalid),
-    .s_axis_snap_tlast(s_axis_snap_tlast),
-    .s_axis_snap_tready(s_axis_snap_tready),
-    .m_axis_wgt_tdata(m_axis_wgt_tdata),
-    .m_axis_wgt_tuser(m_axis_wgt_tuser),
-    .m_axis_wgt_tvalid(m_axis_wgt_tvalid),
-    .m_axis_wgt_tlast(m_axis_wgt_tlast),
     .m_axis_wgt_tready(1'b1),
     .scan_en(1'b0),
     .test_mode(1'b0),
     .scan_in(20'd0),
-    .scan_out(scan_out)
+    .*
   );
 
   // Run settings and state
