@@ -29,6 +29,46 @@ foreach net [$block getNets] {
   if {![$net isSpecial]} { dict set pins_before [$net getName] [net_pins $net] }
 }
 
+# Find the macro input pins that break the antenna rule. A diode cannot go
+# beside such a gate, which lies inside the macro, and the diodes that the
+# repair puts outside it stop counting past about 13,000 of side-area ratio,
+# which the long top nets into the engines' read-data and dispatch pins
+# exceeded. A buffer beside the pin, outside the macro, ends the long wire at
+# a cell's gate, where the repair can work, and leaves the pin a short stub.
+# Return the instance of a pin as the antenna report names it: instance names
+# keep their escapes there, as in the database
+proc pin_instance {pin} {
+  return [[ord::get_db_block] findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+}
+set antenna_report $::env(REPORTS_DIR)/${source}_eco_antennas.log
+check_antennas -report_file $antenna_report
+set macro_pins {}
+set handle [open $antenna_report]
+set pin ""
+while {[gets $handle line] >= 0} {
+  if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} continue
+  if {$pin eq "" || ![string match *VIOLATED* $line]} continue
+  set inst [pin_instance $pin]
+  if {$inst eq "NULL"} { error "eco: cannot find the instance of $pin in $antenna_report" }
+  if {[[$inst getMaster] isBlock] && $pin ni $macro_pins} { lappend macro_pins $pin }
+}
+close $handle
+
+# Return a point a few microns outside a macro, beside one of its pins
+proc outside_pin {iterm gap} {
+  set micron [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set pin [$iterm getBBox]
+  set box [[$iterm getInst] getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2 / $micron}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2 / $micron}]
+  set sides [list \
+    [list [expr {$x - [$box xMin] / $micron}] [expr {[$box xMin] / $micron - $gap}] $y] \
+    [list [expr {[$box xMax] / $micron - $x}] [expr {[$box xMax] / $micron + $gap}] $y] \
+    [list [expr {$y - [$box yMin] / $micron}] $x [expr {[$box yMin] / $micron - $gap}]] \
+    [list [expr {[$box yMax] / $micron - $y}] $x [expr {[$box yMax] / $micron + $gap}]]]
+  return [lrange [lindex [lsort -real -index 0 $sides] 0] 1 2]
+}
+
 # Repair on the extracted wires. The edge keep-out is taken away while the
 # global router runs, and made again for the detailed router.
 remove_fillers
@@ -37,14 +77,34 @@ if {[info exists ::env(PRE_DETAIL_ROUTE_TCL)]} {
 }
 source $::env(QRD_ROOT)/flow/grt_hook.tcl
 global_route -start_incremental
+foreach pin $macro_pins {
+  set iterm [[pin_instance $pin] findITerm [string range $pin [expr {[string last / $pin] + 1}] end]]
+  set spot [outside_pin $iterm 5.0]
+  set before_buffer [llength [$block getInsts]]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins [get_pins $pin] -location $spot \
+    -buffer_name antenna_buffer -net_name antenna_buffer_net
+  if {[llength [$block getInsts]] != $before_buffer + 1} { error "eco: no buffer went in front of $pin" }
+  # Keep the timing repair from taking the buffer out again. Its output net
+  # is held, not the buffer, whose input net repair may still buffer.
+  [$iterm getNet] setDoNotTouch 1
+  puts "eco: buffer beside $pin at $spot for its antenna"
+}
 repair_design_helper
 repair_timing_helper
+foreach pin $macro_pins {
+  set iterm [[pin_instance $pin] findITerm [string range $pin [expr {[string last / $pin] + 1}] end]]
+  foreach driver [[$iterm getNet] getITerms] {
+    if {[$driver isOutputSignal]} { puts "eco: $pin is driven by [[$driver getInst] getName] ([[[$driver getInst] getMaster] getName])" }
+  }
+}
 
-# Legalize only the new and resized cells
+# Legalize only the new and resized cells, and the tie cells, whose padding
+# (flow/place_hook.tcl) the legalizer keeps only for the cells it moves
 set kept {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} continue
+  if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} continue
   if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
   if {[$inst getPlacementStatus] ne "PLACED"} continue
   $inst setPlacementStatus LOCKED

@@ -41,6 +41,11 @@ puts "eco: $source $slews slew and $caps capacitance misses"
 report_check_types -max_slew -max_capacitance -violators
 incr misses [expr {$slews + $caps}]
 
+# Antenna misses count too, since the repair buffers the macro pins among them
+set antennas [check_antennas]
+puts "eco: $source $antennas antenna nets"
+incr misses $antennas
+
 set handle [open $::env(RESULTS_DIR)/$source.misses w]
 puts $handle $misses
 close $handle

@@ -312,22 +312,23 @@ foreach iterm $gate_pins {
   $gate setLocation [expr {[dbu $x] - [$master getWidth] / 2}] [expr {[dbu $y] - [$master getHeight] / 2}]
 }
 
-# Feed the clock gates from the spine's centre, three levels above the taps,
+# Feed each clock gate from its spine's centre, three levels above the taps,
 # because each gate adds itself and its own tree ahead of its registers. Each
-# gate has a buffer of its own, which takes its delay cells, and drives a
-# tree of 40 to 260 registers, so it is upsized from the mapped sdlclkp_1.
-set gate_x [expr {[tcl::mathop::+ {*}[lmap iterm $gate_pins { lindex [center_of [[$iterm getInst] getBBox]] 0 }]] / [llength $gate_pins]}]
-set gate_y [expr {[tcl::mathop::+ {*}[lmap iterm $gate_pins { lindex [center_of [[$iterm getInst] getBBox]] 1 }]] / [llength $gate_pins]}]
-lassign [nearest [dict get $levels hub] $gate_x $gate_y] feed feed_x feed_y
-set gate_net [clock_run clk_gates $feed [list $feed_x $feed_y] [list $gate_x $gate_y] 1]
+# gate has a run of its own, with repeaters at most one hop apart, ending in
+# a buffer beside the gate, which takes its delay cells. One shared run to
+# the gates' mean place left its last buffer driving 14 gate buffers up to
+# 1.3 mm apart (0.76 pF, 1.1 ns of slew on the routed top). Each gate drives
+# a tree of 40 to 260 registers, so it is upsized from the mapped sdlclkp_1.
 set gated_nets {}
 set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
 foreach iterm $gate_pins {
   set gate [$iterm getInst]
   $gate swapMaster $gate_master
   lassign [center_of [$gate getBBox]] x y
+  lassign [nearest [dict get $levels hub] $x $y] feed feed_x feed_y
   set name clk_[$gate getName]
-  $iterm connect [clock_buffer $name $x [expr {$y + 2.72}] $gate_net]
+  set net [clock_run ${name}_feed $feed [list $feed_x $feed_y] [list $x [expr {$y + 2.72}]] 1]
+  $iterm connect [clock_buffer $name $x [expr {$y + 2.72}] $net]
   set output [[$gate findITerm GCLK] getNet]
   lappend gated_nets [$output getName]
   foreach sink [$output getITerms] {

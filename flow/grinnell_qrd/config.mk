@@ -46,11 +46,13 @@ export PLACE_DENSITY = 0.60
 
 # Clock tree: the pin on the north spine's centre line, a trunk of our own
 # (flow/grinnell_qrd/clock_tree.tcl), and the tool's trees below its taps.
-# A cluster diameter of 100 um shortens the gated trees' leaves; a fixed
-# cluster size as well spread each tap's registers over 0.4 ns.
+# A cluster diameter of 100 um shortens the gated trees' leaves. At the
+# default cluster size a leaf buffer drove 30 registers, and 417 register
+# clock pins read over 150 ps of slew at tt after global route (worst 183 ps);
+# clusters of 20 keep the leaves under it.
 export QRD_CLOCK_PIN = left 0.7612
 export PRE_CTS_TCL = $(QRD_ROOT)/flow/grinnell_qrd/clock_tree.tcl
-export CTS_ARGS = -sink_clustering_enable -sink_clustering_max_diameter 100 -repair_clock_nets
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_max_diameter 100 -sink_clustering_size 20 -repair_clock_nets
 export QRD_SCAN_CHAINS = 16 17 18 19
 export QRD_SCAN_SHAPE = west-east
 
@@ -77,3 +79,8 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export QRD_ANTENNA_ARGS = none
 export SLEW_MARGIN = 50
 export CAP_MARGIN = 20
+# Three rounds after detailed routing: on the final views they took the
+# violations from 1,153 to 208 to 60, and two more rounds (25 min) only took
+# them to 18, all on engine input pins, which no diode can cover. The ECO
+# stage buffers those pins (flow/eco.tcl).
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
