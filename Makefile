@@ -12,7 +12,7 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: help designs views derate \
   engine-synth engine-floorplan engine-gpl engine-place engine-cts engine-grt engine-route engine-eco engine-finish \
-  engine-abstract engine-abstract_place engine-abstract_cts engine-check \
+  engine-abstract engine-abstract_place engine-abstract_cts engine-check engine-handoff engine-signoff top-handoff \
   top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-eco top-finish top-check \
   early ci model unit signoff handoff check-views
 
@@ -114,9 +114,13 @@ early: engine-gpl top-synth
 	$(SIGNOFF) run -j $(NUM_CORES) signoff/grinnell_qrd.toml --early $(TOP_RESULTS)/1_2_yosys.v
 
 # Hand-off views of both levels
-handoff: engine-abstract
-	$(MAKE) --no-print-directory top-finish ENGINE_VIEW=abstract
+handoff: engine-handoff top-handoff
+
+engine-handoff: engine-abstract
 	$(STAGE) qrd_engine handoff
+
+top-handoff: engine-abstract
+	$(MAKE) --no-print-directory top-finish ENGINE_VIEW=abstract
 	$(STAGE) grinnell_qrd handoff
 
 # Load the hand-off views in OpenROAD and report their timing. Both targets
@@ -126,11 +130,25 @@ QRD_HANDOFF_DIR ?= build/handoff
 check-views:
 	$(PYTHON) scripts/check_views.py --views $(QRD_HANDOFF_DIR)
 
+# The engine's sign-off, with its verdict kept for the signoff target. It
+# runs beside the top's build, which needs only the engine's views.
+ENGINE_SIGNOFF_JOBS ?= 4
+
+engine-signoff: engine-handoff
+	@mkdir -p build/signoff
+	@rm -f build/signoff/qrd_engine.status
+	@echo "[qrd_engine signoff] running, log build/signoff/qrd_engine.run.log"
+	@$(SIGNOFF) run -j $(ENGINE_SIGNOFF_JOBS) signoff/qrd_engine.toml > build/signoff/qrd_engine.run.log 2>&1; \
+	  echo $$? > build/signoff/qrd_engine.status; \
+	  echo "[qrd_engine signoff] exit $$(cat build/signoff/qrd_engine.status)"
+
 # Both levels from a clean checkout to GDS, their sign-off, and the project's
 # own checks. Every step runs, and the target fails at the end if one failed.
-signoff: handoff
+signoff:
 	@failed=""; \
-	$(SIGNOFF) run -j $(NUM_CORES) signoff/qrd_engine.toml || failed="$$failed qrd_engine"; \
+	$(MAKE) --no-print-directory -j2 engine-signoff top-handoff || failed="$$failed build"; \
+	tail -n 40 build/signoff/qrd_engine.run.log; \
+	[ "$$(cat build/signoff/qrd_engine.status 2>/dev/null)" = 0 ] || failed="$$failed qrd_engine"; \
 	$(SIGNOFF) run -j $(NUM_CORES) signoff/grinnell_qrd.toml || failed="$$failed grinnell_qrd"; \
 	$(PYTHON) scripts/flat_timing.py || failed="$$failed flat_timing"; \
 	$(MAKE) --no-print-directory -f scan.mk scan || failed="$$failed scan_shift"; \

@@ -89,6 +89,11 @@ foreach pin $macro_pins {
   [$iterm getNet] setDoNotTouch 1
   puts "eco: buffer beside $pin at $spot for its antenna"
 }
+# A level can give the ECO's electrical repair margins of its own
+# (QRD_ECO_SLEW_MARGIN, QRD_ECO_CAP_MARGIN) in place of the flow's
+foreach {name own} {SLEW_MARGIN QRD_ECO_SLEW_MARGIN CAP_MARGIN QRD_ECO_CAP_MARGIN} {
+  if {[info exists ::env($own)]} { set ::env($name) $::env($own) }
+}
 repair_design_helper
 repair_timing_helper
 foreach pin $macro_pins {

@@ -84,3 +84,9 @@ export CAP_MARGIN = 20
 # them to 18, all on engine input pins, which no diode can cover. The ECO
 # stage buffers those pins (flow/eco.tcl).
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+# The ECO repairs against a 10% margin, not the flow's 50%: on the routed top
+# the flow's margin made its first round repair 1,028 slews for 153 real
+# ones, reroute 2,096 nets (55 min of detailed routing) and find 98 antenna
+# nets after them (runs/top_route_3.rst).
+export QRD_ECO_SLEW_MARGIN = 10
+export QRD_ECO_CAP_MARGIN = 10
