@@ -16,3 +16,6 @@ top_place_3,grinnell_qrd,place,0.412,0.0,0.627,,,,36f249b,"arbiters mapped in AB
 engine_route,qrd_engine,route,-0.663,-1.096,0.007,0,0,360468,132d176,"signoff run; met1/met2/met3/met4 adjustments 0.45/0.15/0.15/0.10; 43,382 cells, 63.0%; route 78 min"
 top_route,grinnell_qrd,route,-1.618,-24.18,-0.543,0,3,7011186,132d176,"signoff run on the engine post-CTS abstract; 260 um spines; hold misses at SRAM inputs; route 53 min"
 engine_route_2,qrd_engine,route,0.581,0.0,0.035,0,0,362570,682139c,"signoff run --record without the ECO; port cells at pins, clock pin mid-north with clkbuf_16, 1.5 um edge keep-out; 61.7%; route 49.8 min; 574 slew misses"
+top_route_3_grt,grinnell_qrd,grt,0.229,0.0,0.040,0,,,c7e78eb,"third pass: a clock run per gate, clusters of 20; estimated wires; port skew 0.110 ns ss; register clock slew 152 ps tt"
+top_route_3_region,grinnell_qrd,grt,,,,47571,,,uncommitted,"scratch: back-substitution held in the north-east corner by a region with keep-out blocks; HPWL +28%; stopped"
+top_route_3,grinnell_qrd,route,-0.874,-7.117,-0.050,0,,,c7e78eb,"own extraction before the ECO; 47 antenna nets; route 57.3 min with three antenna rounds"
