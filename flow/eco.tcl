@@ -105,18 +105,51 @@ foreach pin $macro_pins {
 
 # Legalize only the new and resized cells, and the tie cells, whose padding
 # (flow/place_hook.tcl) the legalizer keeps only for the cells it moves
-set kept {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} continue
-  if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} continue
-  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend kept $inst
+proc legalize_changed {before} {
+  set block [ord::get_db_block]
+  set kept {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} continue
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend kept $inst
+  }
+  detailed_placement
+  foreach inst $kept { $inst setPlacementStatus PLACED }
 }
-detailed_placement
-foreach inst $kept { $inst setPlacementStatus PLACED }
+
+# Repair puts the buffers of a long net along its route, and on the top that
+# route crosses the engines, where no row is: the legalizer then moved such
+# a buffer up to 850 um, and a buf_1 sized for a short wire drove 1.35 mm
+# (5.8 ns of slew, setup -4.4 ns on the routed top, runs/top_route_3.rst).
+# Repair again while legalization moves a new cell more than 20 um, with the
+# wires estimated from the legal places (the extracted ones are kept for the
+# first pass only).
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} { dict set placed [$inst getName] [$inst getLocation] }
+  }
+  legalize_changed $before
+  set moved 0
+  dict for {name location} $placed {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    lassign $location x1 y1
+    lassign [$inst getLocation] x2 y2
+    if {abs($x2 - $x1) + abs($y2 - $y1) > 20 * [$block getDbUnitsPerMicron]} { incr moved }
+  }
+  puts "eco: legalization pass $pass moved $moved new cells more than 20 um"
+  if {!$moved || $pass == 3} break
+  # The resizer keeps the wire it estimated for a new net where it put the
+  # cells; estimate every net again from the legal places
+  estimate_parasitics -placement
+  repair_design_helper
+  repair_timing_helper
+}
 check_placement -verbose
 
 # Unroute every net whose pins changed, or that reaches a new, resized or

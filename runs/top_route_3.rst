@@ -174,3 +174,60 @@ misses, and every repaired net had to be routed again. It was stopped in its
 first antenna round. The level now gives the ECO margins of its own
 (``QRD_ECO_SLEW_MARGIN``, ``QRD_ECO_CAP_MARGIN`` at 10%); the engine keeps
 the flow's.
+
+The stage's own rounds with the 10% margins (14 threads):
+
+.. code-block:: text
+
+   eco: 5_4_eco slow  setup WNS   -4.431 TNS  -515.057  hold WNS    0.169 TNS     0.000 ns   (after round 1)
+   eco: 5_4_eco fast  setup WNS    3.348 TNS     0.000  hold WNS    0.044 TNS     0.000 ns
+   eco: 5_4_eco 134 slew and 1 capacitance misses, 2 antenna nets
+   eco: 5_4_eco slow  setup WNS   -3.907 TNS  -432.811  hold WNS    0.169 TNS     0.000 ns   (after round 2)
+   eco: 5_4_eco 132 slew and 1 capacitance misses, 1 antenna net
+
+Round 1 cleared the crossing and the antennas, and made a worse path: a
+``buf_1`` that repair put on a long net (``wire17068`` to ``place11226``)
+drove 1.35 mm from the channel east of ``u_engine3`` to the north spine,
+0.37 pF and 6.7 ns of slew. Repair had placed it along the net's route over
+``u_engine3``, where no row is, sized it for a short wire, and the legalizer
+moved it about 850 um to the channel. Round 2 met the same: its new buffer
+``wire17087`` went the same way (5.8 ns). The fault is in the ECO script, not
+in the layout: repair on the top must see its buffers at their legal places.
+Round 3 was stopped, and ``flow/eco.tcl`` now legalizes, and repairs again
+with the moved cells' wires estimated, while legalization moves a new cell
+more than 20 um (three passes at most).
+
+Two test rounds of the changed script, run by hand on the stage's
+``5_4_eco.odb`` (round 2's output) with 14 threads, each followed by
+``flow/eco_extract.tcl``:
+
+.. table:: The ECO's legalization passes
+
+   ======================================= ===================== ========================
+   Figure                                  repair again after    repair again after
+                                           legalization          legalization, wires
+                                                                 estimated again
+   ======================================= ===================== ========================
+   new cells moved over 20 um, per pass    3, 0                  2, 1, 0
+   setup WNS / TNS, ss                     -3.676 / -399.9 ns    -0.268 / -4.862 ns
+   hold WNS, ss / ff                       +0.169 / +0.050 ns    +0.169 / +0.050 ns
+   slew / capacitance misses               132 / 1               126 / 0
+   antenna nets                            0                     0
+   ======================================= ===================== ========================
+
+Repairing again was not enough while the resizer kept the wire it had
+estimated for a new net at the place where it first put the cells; with
+every net estimated again from the legal places, the 1.35 mm net got its
+buffers and setup came to -0.268 ns.
+
+What is left: about ten two-pin nets that cross the engine band between the
+two halves of the back-substitution unit, already driven by ``clkbuf_16``,
+``buf_16`` or ``inv_16`` cells over 1.1 to 1.2 mm through the channels
+between the engines (worst ``wire16392/A``, 2.89 ns of slew; the other
+misses are the diodes and loads on the same nets). Repair finds them (22
+slews) but cannot buffer them: the midpoint of each lies over an engine. The
+setup path left at -0.268 ns was not read before this stop. These misses
+follow from the split placement, so the next step is there: keep the unit on
+one side of the engine band, or give the crossing nets buffers in the
+channels before routing. The top's finish and sign-off were not run on this
+pass.
