@@ -180,3 +180,22 @@ foreach entry $macro_pins {
       $arrival [llength $values] [lindex $values 0] [lindex $values end] $mean [expr {$arrival - $mean}]]
   }
 }
+
+# The worst setup slack through each SRAM's read port at each corner. The
+# port launches on the clock's falling edge, so its capture register has half
+# a cycle (the specification's SRAM capture budget).
+set reports 0
+foreach inst [get_cells *] {
+  if {[get_property $inst ref_name] ne "sky130_sram_2kbyte_1rw1r_32x512_8"} continue
+  set reads [get_pins -of_objects $inst -filter "direction == output"]
+  set reads [lmap pin $reads { if {![string match dout1* [get_property $pin lib_pin_name]]} continue; set pin }]
+  if {![llength $reads]} { error "clock_report: no read port pins on [get_full_name $inst]" }
+  foreach corner [dict keys $register_times] {
+    set path [find_timing_paths -through $reads -path_delay max -corner $corner]
+    if {![llength $path]} { error "clock_report: no path through the read port of [get_full_name $inst] at $corner" }
+    puts [format "clock: %-6s read port %-18s worst setup slack %6.3f ns to %s" $corner [get_full_name $inst] \
+      [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+    incr reports
+  }
+}
+if {!$reports} { error "clock_report: no SRAM read port found" }

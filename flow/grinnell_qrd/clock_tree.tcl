@@ -444,6 +444,53 @@ proc ::clock_tree::delay_cells {lead} {
   return $cells
 }
 
+# Move each register that the tree builder left on a branch net, among the
+# leaf buffers, onto the nearest leaf of that net. On a branch net it sees
+# the whole branch's wire (397 ps of slew at ss on a b_partial register at
+# global route, where its neighbours on leaves had under 200).
+proc ::clock_tree::registers_to_leaves {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set registers {}
+    set leaves {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match sky130_fd_sc_hd__*df* [[$inst getMaster] getName]]} {
+        lappend registers $iterm
+        continue
+      }
+      if {![string match sky130_fd_sc_hd__clkbuf* [[$inst getMaster] getName]]} continue
+      set output [$inst findITerm X]
+      if {[$output getNet] eq "NULL"} continue
+      set leaf 1
+      foreach sink [[$output getNet] getITerms] {
+        if {$sink ne $output && ![string match sky130_fd_sc_hd__*df* [[[$sink getInst] getMaster] getName]]} { set leaf 0 }
+      }
+      if {$leaf} { lappend leaves $inst }
+    }
+    if {![llength $registers] || ![llength $leaves]} continue
+    foreach iterm $registers {
+      lassign [[$iterm getInst] getLocation] x y
+      set best ""
+      foreach leaf $leaves {
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
+      $iterm disconnect
+      $iterm connect [[$best findITerm X] getNet]
+      incr moved
+    }
+  }
+  puts "clock_tree: $moved registers moved from branch nets onto leaves"
+}
+
 # Align the branches with the built tree. First the trunk is delayed until
 # the top registers land no earlier than the latest engine's registers. Then,
 # in a few rounds, every tap's, gate's and engine's registers are brought
@@ -454,6 +501,7 @@ proc ::clock_tree::align {} {
   variable insertion
   variable trunk_start
   variable branches
+  registers_to_leaves
   set_propagated_clock [all_clocks]
   lassign [register_means] mean
   set latest 0.0

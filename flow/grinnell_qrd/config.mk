@@ -34,6 +34,11 @@ export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky1
 -include $(QRD_BUILD)/flow/grinnell_qrd/outline.mk
 export MACRO_PLACEMENT_TCL = $(QRD_ROOT)/flow/grinnell_qrd/macros.tcl
 export PDN_TCL = $(QRD_ROOT)/flow/grinnell_qrd/pdn.tcl
+# Hold the crossbar's readout register in the north band, and the SRAMs'
+# read capture registers beside their read ports, during global placement
+# (flow/grinnell_qrd/seeds.tcl), once the taps and the grid are in
+export POST_PDN_TCL = $(QRD_ROOT)/flow/grinnell_qrd/seeds.tcl
+export QRD_SEEDS = u_xbar.readout_data\[*=north-east read-capture
 export PRE_IO_PLACEMENT_TCL = $(QRD_ROOT)/flow/pins.tcl
 export QRD_PIN_SIDES = right:m_axis_wgt_* right:scan_out* left:*
 export QRD_MACRO_ORIENT = u_sb0:MX u_bank0:MX u_bank1:MX u_sb1:R0 u_bank2:R0 u_bank3:R0 u_engine*:R0
