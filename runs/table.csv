@@ -19,3 +19,8 @@ engine_route_2,qrd_engine,route,0.581,0.0,0.035,0,0,362570,682139c,"signoff run 
 top_route_3_grt,grinnell_qrd,grt,0.229,0.0,0.040,0,,,c7e78eb,"third pass: a clock run per gate, clusters of 20; estimated wires; port skew 0.110 ns ss; register clock slew 152 ps tt"
 top_route_3_region,grinnell_qrd,grt,,,,47571,,,uncommitted,"scratch: back-substitution held in the north-east corner by a region with keep-out blocks; HPWL +28%; stopped"
 top_route_3,grinnell_qrd,route,-0.874,-7.117,-0.050,0,,,c7e78eb,"own extraction before the ECO; 47 antenna nets; route 57.3 min with three antenna rounds"
+top_place_4_band,grinnell_qrd,gpl,,,,,,,uncommitted,"scratch: back-substitution in an inclusive region over the whole north band; GPL-0305 in the first global placement"
+top_place_4_east,grinnell_qrd,place,-3.069,-63.74,-0.985,,,,uncommitted,"scratch: inclusive region over the north band east of u_engine1; every other cell kept out of it; 83 endpoints"
+top_route_4_readout,grinnell_qrd,grt,0.073,0.0,0.037,0,,,uncommitted,"scratch: readout register held north; HPWL 2.03 m; worst path u_sb1 read port to the scheduler, half cycle"
+top_route_4_sample,grinnell_qrd,grt,0.380,0.0,0.041,0,,,uncommitted,"scratch: readout register and sample buffer captures held; worst path u_bank2 read port"
+top_route_4_grt,grinnell_qrd,grt,0.784,0.0,0.048,0,,,926b749,"fourth pass: readout register and every SRAM read capture held; 3.16 m; port skew 0.103 ns ss; register clock slew 190 ps ss"

@@ -41,6 +41,8 @@ export POST_PDN_TCL = $(QRD_ROOT)/flow/grinnell_qrd/seeds.tcl
 export QRD_SEEDS = u_xbar.readout_data\[*=north-east read-capture
 export PRE_IO_PLACEMENT_TCL = $(QRD_ROOT)/flow/pins.tcl
 export QRD_PIN_SIDES = right:m_axis_wgt_* right:scan_out* left:*
+# Cells stay this far (um) from the mouths of the channels between engines
+export QRD_CHANNEL_MOUTH = 30
 export QRD_MACRO_ORIENT = u_sb0:MX u_bank0:MX u_bank1:MX u_sb1:R0 u_bank2:R0 u_bank3:R0 u_engine*:R0
 export MAX_ROUTING_LAYER = met5
 export IO_PLACER_H = met3

@@ -101,14 +101,25 @@ set engine_width [expr {[$engine_master getWidth] / double($micron)}]
 set engine_height [expr {[$engine_master getHeight] / double($micron)}]
 set y1 [expr {round($::env(QRD_ENGINE_ROW) * $micron)}]
 set y2 [expr {round(($::env(QRD_ENGINE_ROW) + $engine_height) * $micron)}]
+# Keep the channels' mouths in the spines free too, where the wires through
+# a channel turn along the spine. With cells up to the engines' edges, the
+# detailed router needed 20 iterations after each antenna repair to clear
+# the met1 and met2 shorts at the mouths that carry the south banks' read
+# data north.
+set mouth [expr {round($::env(QRD_CHANNEL_MOUTH) * $micron)}]
 foreach left [lrange $::env(QRD_ENGINE_COLUMNS) 0 end-1] right [lrange $::env(QRD_ENGINE_COLUMNS) 1 end] {
   set x1 [expr {round(($left + $engine_width) * $micron)}]
   set x2 [expr {round($right * $micron)}]
   [odb::dbBlockage_create $block $x1 $y1 $x2 $y2] setSoft
+  [odb::dbBlockage_create $block [expr {$x1 - $mouth}] [expr {$y1 - $mouth}] [expr {$x2 + $mouth}] $y1] setSoft
+  [odb::dbBlockage_create $block [expr {$x1 - $mouth}] $y2 [expr {$x2 + $mouth}] [expr {$y2 + $mouth}]] setSoft
 }
 # The same for the channel east of the last engine, whose north mouth
 # overflowed once its logic crowded in (131 overflow at global route, all
 # within 150 um of that corner)
 set x1 [expr {round(([lindex $::env(QRD_ENGINE_COLUMNS) end] + $engine_width) * $micron)}]
 [odb::dbBlockage_create $block $x1 $y1 [$core xMax] $y2] setSoft
+set x1 [expr {round([lindex $::env(QRD_ENGINE_COLUMNS) 0] * $micron)}]
+[odb::dbBlockage_create $block [expr {$x1 - $mouth}] [expr {$y1 - $mouth}] [expr {$x1 + $mouth}] $y1] setSoft
+[odb::dbBlockage_create $block [expr {$x1 - $mouth}] $y2 [expr {$x1 + $mouth}] [expr {$y2 + $mouth}]] setSoft
 puts "macros: [llength [$block getBlockages]] placement blockages"
