@@ -1,12 +1,12 @@
-=====================================================
-grinnell_qrd: fourth pass, placement seeds and sign-off
-=====================================================
+=============================================================
+grinnell_qrd: fourth pass, placement seeds and channel mouths
+=============================================================
 
 This pass builds the top again from its floorplan, on the engine's final
 views, with the flow of commit ``926b749``. It was run stage by stage in a
 build folder of its own, with 12 threads from the clock tree on (3 for the
-floorplan and placement). Every figure below names the database it was read
-from.
+floorplan and placement), and it did not reach sign-off. Every figure below
+names the database it was read from.
 
 Why the back-substitution unit was split
 ========================================
@@ -71,6 +71,14 @@ repair and legalization treat them as any other cell:
    overflow                     0            0            0             0
    ============================ ============ ============ ============= ==============
 
+.. figure:: top_grt_4.png
+   :width: 600
+
+   The fourth pass at global route, drawn by ``scripts/unit_picture.py``:
+   the back-substitution unit (blue) whole in the north-east corner, the
+   read capture registers (red blocks) beside the six SRAMs, the scheduler
+   (green) and ingest (orange) in the west, and the clock tree in black.
+
 The worst path at global route with every seed is a scan path
 (``scan_in[13]`` into ``u_engine3``), which the flow times at the functional
 period and sign-off in the shift mode.
@@ -113,8 +121,11 @@ Most were met1 (1,141) and met2 (700) shorts. The cells there are no denser
 than elsewhere in the spine (31% and 38% of the area), so the crowding is in
 the wires: the south banks' read data now goes north through that channel to
 the readout register, and the wires turn along the spine at its mouth among
-the cells' pins. The second and third antenna rounds (159 and 67 nets, 1,024
-diodes and fewer) again took 20 iterations each.
+the cells' pins. The second antenna round (159 nets, 1,024 diodes) again
+took 20 iterations. After the third (67 nets, 365 diodes) the router came to
+one violation in 22 iterations and then held it for 20 more, and the run was
+stopped there, after about three hours of detailed routing (05:34 to 08:40 on 12 threads), without a
+routed database.
 
 ``flow/grinnell_qrd/macros.tcl`` now keeps cells out of each channel's two
 mouths, 30 um into the spine and 30 um to each side (``QRD_CHANNEL_MOUTH``).
@@ -133,5 +144,18 @@ iterations, where this pass still had 1,722.
    mouths kept 24,036   6,014   5,294   1,935   995     690     376     258
    =========== ======== ======= ======= ======= ======= ======= ======= =======
 
-The scratch run was stopped with the session, before its antenna rounds
-ended; its timing after routing was not read.
+The scratch run cleared the violations after the first antenna repair in
+14 iterations (this pass needed 20) and after the second (158 nets, 1,003
+diodes) in 27. It was stopped with the session in its third antenna round,
+so neither run has a routed database, and no timing after routing was read
+on this pass.
+
+What is open
+============
+
+- Detailed routing with the channel mouths kept free, to its end, and then
+  the ECO, finish and sign-off of the top on it.
+- The antenna rounds cost most of the route. Each repairs the nets that the
+  last route left over, and the router then clears the shorts around the new
+  diodes from scratch.
+- ``make signoff`` from an empty build folder.
