@@ -24,3 +24,4 @@ top_place_4_east,grinnell_qrd,place,-3.069,-63.74,-0.985,,,,uncommitted,"scratch
 top_route_4_readout,grinnell_qrd,grt,0.073,0.0,0.037,0,,,uncommitted,"scratch: readout register held north; HPWL 2.03 m; worst path u_sb1 read port to the scheduler, half cycle"
 top_route_4_sample,grinnell_qrd,grt,0.380,0.0,0.041,0,,,uncommitted,"scratch: readout register and sample buffer captures held; worst path u_bank2 read port"
 top_route_4_grt,grinnell_qrd,grt,0.784,0.0,0.048,0,,,926b749,"fourth pass: readout register and every SRAM read capture held; 3.16 m; port skew 0.103 ns ss; register clock slew 190 ps ss"
+top_route_4_mouths,grinnell_qrd,route,0.660,0.0,0.021,0,0,,91f4605,"own extraction before the ECO; channel mouths kept free; 78 slews (worst 1.27 ns), 31 antenna nets; route 95.2 min on 3 threads"

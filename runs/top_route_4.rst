@@ -144,17 +144,41 @@ iterations, where this pass still had 1,722.
    mouths kept 24,036   6,014   5,294   1,935   995     690     376     258
    =========== ======== ======= ======= ======= ======= ======= ======= =======
 
-The scratch run cleared the violations after the first antenna repair in
-14 iterations (this pass needed 20) and after the second (158 nets, 1,003
-diodes) in 27. It was stopped with the session in its third antenna round,
-so neither run has a routed database, and no timing after routing was read
-on this pass.
+The run with the mouths kept free (3 threads) cleared the violations after
+the first antenna repair in 14 iterations (this pass needed 20) and after
+the second (158 nets, 1,003 diodes) in 27, and finished its third round
+with 0 violations and 31 antenna nets left. The route stage took 95.2
+minutes on 3 threads. ``flow/eco_extract.tcl`` on its ``5_3_fillcell.odb``
+(the kit's extraction rules, 12 threads):
+
+.. code-block:: text
+
+   eco: 5_3_fillcell slow  setup WNS    0.660 TNS     0.000  hold WNS    0.344 TNS     0.000 ns
+   eco: 5_3_fillcell fast  setup WNS    3.915 TNS     0.000  hold WNS    0.021 TNS     0.000 ns
+   eco: 5_3_fillcell 78 slew and 0 capacitance misses
+   eco: 5_3_fillcell 31 antenna nets
+
+.. table:: The routed top before its ECO, own extraction
+
+   =========================== ==================== ======================
+   Figure                      third pass           mouths kept (91f4605)
+   =========================== ==================== ======================
+   setup WNS / TNS, ss         -0.874 / -7.117 ns   +0.660 / 0 ns
+   hold WNS, ss / ff           +0.172 / -0.050 ns   +0.344 / +0.021 ns
+   slew misses                 153                  78 (worst 1.27 ns, on
+                                                    about eight nets with
+                                                    their diodes)
+   antenna nets                47                   31
+   =========================== ==================== ======================
+
+The slew and antenna misses are the ECO's to repair. The ECO, finish and
+sign-off were not run before the session ended.
 
 What is open
 ============
 
-- Detailed routing with the channel mouths kept free, to its end, and then
-  the ECO, finish and sign-off of the top on it.
+- The ECO, finish and sign-off of the top routed with the channel mouths
+  kept free.
 - The antenna rounds cost most of the route. Each repairs the nets that the
   last route left over, and the router then clears the shorts around the new
   diodes from scratch.
