@@ -66,7 +66,7 @@ repair and legalization treat them as any other cell:
    setup WNS after placement    +0.412 ns    +0.299 ns    +0.738 ns     +1.480 ns
    setup WNS at global route    +0.229 ns    +0.073 ns    +0.380 ns     +0.784 ns
    wire at global route         3.97 m       3.03 m       3.20 m        3.16 m
-   worst read port, global      n/a          +0.017 ns    +0.278 ns     +3.553 ns
+   worst read port, global      n/a          +0.017 ns    +0.278 ns     +3.567 ns
    route
    overflow                     0            0            0             0
    ============================ ============ ============ ============= ==============
@@ -82,6 +82,22 @@ repair and legalization treat them as any other cell:
 The worst path at global route with every seed is a scan path
 (``scan_in[13]`` into ``u_engine3``), which the flow times at the functional
 period and sign-off in the shift mode.
+
+.. table:: Worst setup slack through each SRAM's read port, global route of the kept seed set, ss (``scripts/clock_report.tcl``)
+
+   ========== ============ ==========================================
+   SRAM       Slack (ns)   Endpoint
+   ========== ============ ==========================================
+   u_bank0    +3.595       ``u_xbar.capture_data[31]``
+   u_bank1    +3.953       ``u_xbar.capture_data[62]``
+   u_bank2    +3.730       ``u_xbar.capture_data[91]``
+   u_bank3    +3.567       ``u_xbar.capture_data[127]``
+   u_sb0      +3.710       ``u_scheduler.capture_data0[2]``
+   u_sb1      +3.621       ``u_scheduler.capture_data1[31]``
+   ========== ============ ==========================================
+
+These rest on the SRAM's typical model scaled to the corner, so they are
+estimates, and they are from estimated wires, not from the routed top.
 
 Clock slew on a branch net
 ==========================
