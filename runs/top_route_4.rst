@@ -187,8 +187,11 @@ minutes on 3 threads. ``flow/eco_extract.tcl`` on its ``5_3_fillcell.odb``
    antenna nets                47                   31
    =========================== ==================== ======================
 
-The slew and antenna misses are the ECO's to repair. The ECO, finish and
-sign-off were not run before the session ended.
+The slew and antenna misses are the ECO's to repair. An ECO stage was
+started on this database (14 threads). Its first round buffered the macro
+pins among the antenna nets, added 28 cells and rerouted 55 nets, and it was
+stopped with the session in the detailed route after its antenna repair, so
+no ECO result, finish or sign-off exists for this pass.
 
 What is open
 ============
