@@ -117,7 +117,15 @@ def synthesis_libs(level):
     return libs
 
 
+# The flow's targets run one after another: a jobserver from an outer
+# "make -j" would let make run them side by side, and a stage would read a
+# result that its first target has not written yet.
+SERIAL = ("MAKEFLAGS", "MFLAGS", "MAKELEVEL")
+
+
 def run(command, log, environment):
+    if command[0] == "make":
+        environment = {name: value for name, value in environment.items() if name not in SERIAL}
     shown = [command[0]] + [word for word in command[1:] if not word.startswith(("-", "/")) and "=" not in word]
     shown += [word for word in command if word.startswith(("RUN_SCRIPT=", "CORNERS="))]
     print("  $ %s" % " ".join(shown), flush=True)
