@@ -43,6 +43,7 @@ proc pin_instance {pin} {
 set antenna_report $::env(REPORTS_DIR)/${source}_eco_antennas.log
 check_antennas -report_file $antenna_report
 set macro_pins {}
+set gate_pins {}
 set handle [open $antenna_report]
 set pin ""
 while {[gets $handle line] >= 0} {
@@ -51,6 +52,7 @@ while {[gets $handle line] >= 0} {
   set inst [pin_instance $pin]
   if {$inst eq "NULL"} { error "eco: cannot find the instance of $pin in $antenna_report" }
   if {[[$inst getMaster] isBlock] && $pin ni $macro_pins} { lappend macro_pins $pin }
+  if {![[$inst getMaster] isBlock] && $pin ni $gate_pins} { lappend gate_pins $pin }
 }
 close $handle
 
@@ -89,6 +91,96 @@ foreach pin $macro_pins {
   [$iterm getNet] setDoNotTouch 1
   puts "eco: buffer beside $pin at $spot for its antenna"
 }
+
+# Split the long nets whose far loads miss the slew limit on the extracted
+# wires, or break the antenna rule after the route's repair. The resizer
+# repairs with wire-load estimates here (EST-0027), which have no wire
+# resistance, so it left such nets as they were: on the routed top, seven
+# scan nets between the north and south rows and one crossbar net ran about
+# 1.2 mm from a buf_12 to one load, with up to 1.26 ns at the load, and
+# nets of 600 to 800 um along the north edge of the engines kept their
+# antenna misses through three repair rounds, one with 41 diodes. A buffer
+# halfway to the far loads drives them instead. A halfway point on
+# an engine or an SRAM moves just outside its nearer side edge, into the
+# channel, at the same height. A level turns this on with the span from
+# which a net counts as long (QRD_ECO_SPLIT_SPAN, um); the engine's ECO
+# clears its slews without it.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} { lappend pins $pin }
+  }
+  return $pins
+}
+proc iterm_xy {iterm} {
+  set micron [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {$x / $micron}] [expr {$y / $micron}]]
+}
+proc clear_of_macros {x y gap} {
+  set micron [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] / $micron}]
+    set x1 [expr {[$box xMax] / $micron}]
+    if {$x < $x0 - $gap || $x > $x1 + $gap || $y < [$box yMin] / $micron - $gap || $y > [$box yMax] / $micron + $gap} continue
+    set x [expr {$x - $x0 < $x1 - $x ? $x0 - $gap : $x1 + $gap}]
+  }
+  return [list $x $y]
+}
+set slow_nets {}
+foreach pin [concat [slew_violators] $gate_pins] {
+  # The timing report drops the escapes of the instance names
+  set inst [pin_instance $pin]
+  if {$inst eq "NULL"} { set inst [pin_instance [string map {[ \\[ ] \\]} $pin]] }
+  if {$inst eq "NULL"} { error "eco: cannot find the instance of $pin in the slew or antenna report" }
+  set iterm [$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} continue
+  dict set slow_nets [$net getName] $net
+}
+set split_nets {}
+if {![info exists ::env(QRD_ECO_SPLIT_SPAN)]} { set slow_nets {} }
+foreach net [dict values $slow_nets] {
+  set driver ""
+  foreach candidate [$net getITerms] {
+    if {[$candidate isOutputSignal]} { set driver $candidate }
+  }
+  if {$driver eq "" || [llength [$net getBTerms]]} continue
+  lassign [iterm_xy $driver] dx dy
+  set far {}
+  set sx 0.0
+  set sy 0.0
+  foreach load [$net getITerms] {
+    if {$load eq $driver || [[[$load getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} continue
+    lassign [iterm_xy $load] lx ly
+    if {abs($lx - $dx) + abs($ly - $dy) < $::env(QRD_ECO_SPLIT_SPAN)} continue
+    set name [[$load getInst] getName]/[[$load getMTerm] getName]
+    set found [get_pins -quiet $name]
+    if {[llength $found] != 1} { error "eco: cannot find the pin $name" }
+    lappend far $found
+    set sx [expr {$sx + $lx}]
+    set sy [expr {$sy + $ly}]
+  }
+  if {![llength $far]} continue
+  set n [llength $far]
+  set spot [clear_of_macros [expr {($dx + $sx / $n) / 2}] [expr {($dy + $sy / $n) / 2}] 5.0]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $far -location $spot \
+    -buffer_name slew_split -net_name slew_split_net
+  dict set split_nets [$net getName] $spot
+  puts "eco: net [$net getName] split at $spot, $n far loads"
+}
+puts "eco: [dict size $split_nets] long nets split for slew or antenna"
+
 # A level can give the ECO's electrical repair margins of its own
 # (QRD_ECO_SLEW_MARGIN, QRD_ECO_CAP_MARGIN) in place of the flow's
 foreach {name own} {SLEW_MARGIN QRD_ECO_SLEW_MARGIN CAP_MARGIN QRD_ECO_CAP_MARGIN} {
@@ -128,6 +220,12 @@ proc legalize_changed {before} {
 # Repair again while legalization moves a new cell more than 20 um, with the
 # wires estimated from the legal places (the extracted ones are kept for the
 # first pass only).
+# The soft blockages over the engine channels guided global placement only,
+# and the legalizer honours them: take them away, so that the buffers of the
+# split nets can stand in the channels.
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} { odb::dbBlockage_destroy $blockage }
+}
 for {set pass 1} {$pass <= 3} {incr pass} {
   set placed {}
   foreach inst [$block getInsts] {

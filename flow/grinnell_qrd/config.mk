@@ -97,3 +97,10 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 # nets after them (runs/top_route_3.rst).
 export QRD_ECO_SLEW_MARGIN = 10
 export QRD_ECO_CAP_MARGIN = 10
+# Nets whose loads lie 500 um or more from their driver, and miss the slew
+# limit on the extracted wires or the antenna rule, get a buffer halfway, in
+# an engine channel where the halfway point is on an engine (flow/eco.tcl).
+# On the fourth routed top, seven scan nets between the north and south rows
+# and one crossbar net ran about 1.2 mm from a buf_12, and the ECO's resizer
+# left them at up to 1.26 ns of slew over two rounds.
+export QRD_ECO_SPLIT_SPAN = 500
