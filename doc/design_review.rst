@@ -6,9 +6,10 @@ The plan was reviewed before design work by working concrete cases through
 it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. A second review of the same kind found S1 to S5. Each row gives the
-failing case, its severity, the fix that went into the specification and the
-test or run that covers it. Whether that test passes today is recorded in the
-README and in ``tb/pending`` and ``signoff/pending``.
+failing case, its severity, the fix that went into "grinnell-qrd design
+specification" and the test or run that covers it. You can find whether that
+test passes today in the project overview ("grinnell-qrd") and in
+``tb/pending`` and ``signoff/pending``.
 
 Review of the plan
 ==================
@@ -29,7 +30,8 @@ Review of the plan
      - serious
      - One read-to-write offset of 20 cycles, a multiple of four. x' is
        formed on arrival and R' after s_i. Up to five writes in flight per
-       job. The timeline is in the specification (Engine, Cycle timeline).
+       job. The timeline is in "grinnell-qrd design specification" (Engine,
+       Cycle timeline).
      - ``model/schedule.py`` timeline checks; bench ``test=workload``
        (``FIGURE cycles_per_update``)
    * - R2
@@ -87,8 +89,8 @@ Review of the plan
    * - R8
      - ``dout1`` allows 27.6 fF, and 300 um of route is 41 to 64 fF.
      - minor
-     - The read data capture register sits within 100 um of route from
-       ``dout1``.
+     - The read data capture register sits close to ``dout1``, as given in
+       "grinnell-qrd design specification" (SRAM read capture).
      - sign-off ``electrical`` at the top
    * - R9
      - The busiest spine cut carries about 232 wires against about 287 tracks
@@ -158,9 +160,9 @@ Second review
      - k lived only in the buffer slot, with no value after reset, so a
        snapshot without a configure in its frame used a random k.
      - serious
-     - The scheduler's context table holds k, with reset value 4. A configure
-       changes it in job order and it persists until the next configure or
-       reset.
+     - The scheduler's context table holds k and gives it a reset value. A
+       configure changes it in job order, as set out in "grinnell-qrd design
+       specification" (Scheduler, Context table).
      - bench ``test=ordering`` and ``test=workload`` (one configure, 128
        frames)
    * - S5

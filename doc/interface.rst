@@ -2,9 +2,10 @@
 grinnell-qrd interface
 ============================
 
-grinnell-qrd has one clock, ``clk`` (82.5 MHz), and one asynchronous reset,
-``rst_n``. Every other port is synchronous to the rising edge of ``clk``. The
-block has no software-visible registers. Configuration arrives in-band as
+grinnell-qrd has one clock, ``clk``, whose frequency is given in
+"grinnell-qrd design specification", and one asynchronous reset, ``rst_n``.
+Every other port is synchronous to the rising edge of ``clk``. The block has
+no software-visible registers. Configuration arrives in-band as
 packets on the snapshot stream.
 
 Top-level ports
@@ -15,7 +16,7 @@ Top-level ports
    ============================ ===== ====== ===============================================
    Port                         Dir   Width  Description
    ============================ ===== ====== ===============================================
-   ``clk``                      in    1      clock, 12.12 ns
+   ``clk``                      in    1      clock
    ``rst_n``                    in    1      reset, active low, asynchronous assertion
    ``s_axis_snap_tdata``        in    64     snapshot stream data
    ``s_axis_snap_tvalid``       in    1      snapshot stream valid
@@ -26,7 +27,7 @@ Top-level ports
    ``m_axis_wgt_tvalid``        out   1      weight valid
    ``m_axis_wgt_tlast``         out   1      high on weight 7
    ``m_axis_wgt_tready``        in    1      combiner ready
-   ``scan_en``                  in    1      scan shift enable, opens every clock gate
+   ``scan_en``                  in    1      scan shift enable
    ``test_mode``                in    1      bypasses the reset synchronizer
    ``scan_in``                  in    20     scan chain inputs
    ``scan_out``                 out   20     scan chain outputs
@@ -37,8 +38,18 @@ A transfer takes place in a cycle where valid and ready are both high.
 asserted and in the three cycles after ``rst_n`` rises: two for the
 synchronizer and one for the registered ready and valid. A transfer offered in
 the next cycle is accepted at the fourth rising edge after the release.
-``scan_en`` and ``test_mode`` are held low in functional operation. Chains 4e
-to 4e + 3 run through engine e and chains 16 to 19 through the top level.
+
+You must hold ``scan_en`` and ``test_mode`` low in functional operation.
+The scan chains are assigned as follows.
+
+.. table:: Scan chains
+
+   ============ ============
+   Chains       Run through
+   ============ ============
+   4e to 4e + 3 engine e
+   16 to 19     top level
+   ============ ============
 
 Snapshot stream
 ===============
@@ -76,7 +87,7 @@ antennas and sample 8 is the reference. Sample 9 is ignored.
 Drop rules
 ----------
 
-A dropped packet has no effect at all: it neither closes a frame nor changes a
+A dropped packet has no effect at all. It neither closes a frame nor changes a
 slot. A packet is dropped whole when:
 
 * its code is not one of the four above;
@@ -112,13 +123,13 @@ Weight stream
 A solve produces one packet of eight beats, weights w_0 to w_7 in order.
 ``m_axis_wgt_tuser`` carries the context in bits 5:0 and the weight index in
 bits 8:6 on every beat, and ``m_axis_wgt_tlast`` is high on w_7. A packet can
-be cut short only by reset. A receiver that sees weight index 0 must drop any
-packet it has not finished and start a new one. The data and tuser are held
-while tvalid is high and tready is low.
+be cut short only by reset. When your receiver sees weight index 0, it must
+drop any packet it has not finished and start a new one. The data and tuser
+are held while tvalid is high and tready is low.
 
-Solves leave in the order they are started. A solve of a context always sees
-every update of that context that arrived before it, and none that arrived
-after it.
+Solves leave in the order they are started. You can rely on a solve of a
+context seeing every update of that context that arrived before it, and none
+that arrived after it.
 
 Solves of different frames start in frame order, because the buffers swap only
 once every solve of the draining frame has started. Within a frame, a solve
@@ -134,23 +145,27 @@ start in that round-robin order.
 Where requests meet
 ===================
 
+The slot rotation, the readout steals and the completion rule behind these
+outcomes are described in "grinnell-qrd design specification" (Engine and
+Banks and crossbar).
+
 .. table:: Outcome of concurrent requests
 
-   ======================================== ====================================================
+   ======================================== ==========================================================================
    Requests                                 Outcome
-   ======================================== ====================================================
-   two engines on one bank port             cannot happen: slots rotate, engine e owns bank (t + e) mod 4
-   readout and engine on one bank read port readout wins, engine's slot_valid is low for that cycle
-   read and write of one SRAM address       cannot happen: a context is in one engine or the readout at a time
-   two jobs of one context                  run in the order init, configure, snapshot, solve, one at a time
+   ======================================== ==========================================================================
+   two engines on one bank port             cannot happen, because the bank slots rotate among the engines
+   readout and engine on one bank read port the readout wins, and the engine's slot_valid is low for that cycle
+   read and write of one SRAM address       cannot happen, because a context is in one engine or the readout at a time
+   two jobs of one context                  run one at a time, in job order
    update of a context after a solve        starts after the solve's last read is issued
    solve of a context after an update       starts after the update's done_valid
-   jobs of different contexts               updates: order is free; solves: as in Weight stream
-   frame close and buffer swap              close first, swap when the draining buffer is read out
-   snapshot for a context in a closed frame goes to the next frame, waits for the swap
-   two dispatches to one shadow set         cannot happen: one credit per engine and bank
+   jobs of different contexts               updates in any order, solves as in Weight stream
+   frame close and buffer swap              close first, then the swap once the draining buffer is read out
+   snapshot for a context in a closed frame goes to the next frame and waits for the swap
+   two dispatches to one shadow set         cannot happen, because there is one credit per engine and bank
    output back-pressure and new solves      readout continues until the weight buffer is full
-   ======================================== ====================================================
+   ======================================== ==========================================================================
 
 Engine partition ports
 ======================
@@ -188,10 +203,12 @@ timing budget holds in all four positions.
    ``north_wr_bank``       out   1      0 for bank 0, 1 for bank 1
    ``north_wr_addr``       out   9      write address
    ``north_wr_data``       out   32     write data
-   ``north_rd_data``       in    32     read data, six cycles after the request
+   ``north_rd_data``       in    32     read data
    ``south_*``             --     --    the same for banks 2 (bank bit 0) and 3 (bank bit 1)
    ======================= ===== ====== ===========================================================
 
 The seven beats of a dispatch come in consecutive cycles, beat 0 first, with
 ``disp_context``, ``disp_init`` and ``disp_k`` equal on all of them. Beat w
-carries word w of the context's sample slot.
+carries word w of the context's sample slot. Read data arrive with the latency
+of the read pipeline in "grinnell-qrd design specification" (Banks and
+crossbar).

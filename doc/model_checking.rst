@@ -19,14 +19,14 @@ fails, when the verifier reports an error, a deadlock or a liveness
 violation, crashes, or runs out of time. Generated files and logs go to
 ``build/murphi``.
 
-rumur comes from the Debian package of the same name (version 2025.02.02-1
-was used)::
+You can install rumur from the Debian package of the same name (version
+2025.02.02-1 was used)::
 
    apt-get install rumur
 
-Each model has rule switches that are set to this specification's rules. The
-target ``make -C model/murphi negative`` sets one switch at a time to a wrong
-rule and expects the run to end in a named error, which shows that every
+Each model has rule switches that are set to this specification's rules. You
+can run ``make -C model/murphi negative`` to set one switch at a time to a
+wrong rule and expect the run to end in a named error, which shows that every
 check can fail. The negative runs use one thread, so that the error they find
 first is always the same, and they are not part of ``make model``.
 
@@ -48,13 +48,17 @@ dispatch into a shadow set, ``disp_taken`` returning the credit, the slot's
 last read, the last write with ``done_valid``, solve start and release, and
 the weight packet leaving. A handler asserts the state it expects.
 
-The model contains these rules as written in the specification: the frame
-close on a repeated or earlier type, the closing packet held for the next
-frame, tready low from a close until the draining buffer is read out, the
-pending init of every context after reset, configure changing k in the table
-in job order, dispatch only with the credit of the shadow set, the slot taking
-its next job while the previous job's writes are in flight, busy from dispatch
-to ``done_valid`` and from solve start to the solve's last read.
+The model contains these rules as written in the specification:
+
+* the frame close on a repeated or earlier type;
+* the closing packet held for the next frame;
+* tready low from a close until the draining buffer is read out;
+* the pending init of every context after reset;
+* configure changing k in the table in job order;
+* dispatch only with the credit of the shadow set;
+* the slot taking its next job while the previous job's writes are in flight;
+* busy from dispatch to ``done_valid`` and from solve start to the solve's
+  last read.
 
 .. table:: Context model checks
 
@@ -85,17 +89,17 @@ What the context model leaves out:
 
 * cycle timing, including the four-cycle reaction to ``done_valid`` (the bank
   model covers it);
-* beats, drop rules and tlast: a packet arrives whole, and a dropped packet is
-  the same as no packet;
-* sample values: a job is identified by its counts only;
-* a second engine: one engine's shadow set, slot and writes in flight are the
-  three places where jobs of one context can meet. A two-engine version with
-  a simpler engine reached 11 million states in 174 seconds, and its liveness
-  proof did not end within the limit;
+* beats, drop rules and tlast, because a packet arrives whole and a dropped
+  packet is the same as no packet;
+* sample values, because a job is identified by its counts only;
+* a second engine, because one engine's shadow set, slot and writes in flight
+  are the three places where jobs of one context can meet. A two-engine
+  version with a simpler engine reached 11 million states in 174 seconds, and
+  its liveness proof did not end within the limit;
 * more than one slot per engine, the bank mapping and round-robin order
   (the scheduler chooses freely among jobs that can run, which includes
   round-robin);
-* reset during operation: the model starts right after reset.
+* reset during operation, because the model starts right after reset.
 
 Bank model
 ----------
@@ -109,21 +113,23 @@ R01, never a d word.
 The cycle offsets are the design's own. With two banks the rotation has a
 period of two cycles, and 20 is a multiple of two as it is of four, so a
 write still falls in the slot of its read. Engine e owns bank
-(t + e) mod 2. The read path has the seven registers of the specification's
-read pipeline table, and writes use its first three. For a request in cycle
-T the SRAM latches the address at the start of cycle T+3, on either port.
+(t + e) mod 2. The read path has the seven registers of the Read pipeline
+table (Banks and crossbar), and writes use its first three. For a request in
+cycle T the SRAM latches the address at the start of cycle T+3, on either
+port.
 
 In every cycle the scheduler can dispatch an init or an update of an idle
-context into a free shadow set, or start a solve. It can do so from the
-fourth cycle after the context's ``done_valid`` and from the cycle after a
-solve's last read. A job moves from the shadow set into a slot when no slot of
-the engine holds a job of that bank, and issues one word per valid slot. An
-init issues no reads but takes its slots all the same. Each slot's write
-leaves exactly 20 cycles later, and ``done_valid`` is high in the cycle of
-the last write request. The readout decides each read three cycles before the
-cycle it takes, which gives one cycle to register the dropped ``slot_valid``
-of the owning engine and two for its lead. A solve may leave up to two idle
-cycles anywhere in its reads. The SRAM starts undefined.
+context into a free shadow set, or start a solve. It can do so at the earliest
+reaction to the context's ``done_valid`` given under Decisions, and from the
+cycle after a solve's last read. A job moves from the shadow set into a slot
+when no slot of the engine holds a job of that bank, and issues one word per
+valid slot. An init issues no reads but takes its slots all the same. Each
+slot's write leaves at the read-to-write offset of the Cycle timeline, and
+``done_valid`` is high in the cycle of the last write request. The readout
+decides each read three cycles before the cycle it takes, which gives one cycle
+to register the dropped ``slot_valid`` of the owning engine and two for its
+lead. A solve may leave up to two idle cycles anywhere in its reads. The SRAM
+starts undefined.
 
 .. table:: Bank model checks
 
@@ -161,8 +167,8 @@ What the bank model leaves out:
 Results
 -------
 
-The runs below were made on the development machine with two threads while
-other jobs were running, so times vary by about 20 percent.
+The runs below were made on the development machine while other jobs were
+running, so times vary by about 20 percent.
 
 .. table:: Model checking results
 
@@ -174,8 +180,8 @@ other jobs were running, so times vary by about 20 percent.
    bank-spread 349,470   519,646     6 to 7     no error, no deadlock
    =========== ========= =========== ========== =====================================
 
-``make model`` took 4 minutes 58 seconds in all, translation and compilation
-included.
+``make model`` took 4 minutes 58 seconds in all, including translation and
+compilation.
 
 What the models found
 ---------------------
@@ -313,9 +319,9 @@ Cases for the testbench
 
 Each case below comes from one or more counterexamples and uses the design's
 sizes: 40 contexts, with context c in bank c mod 4. Unless a case says
-otherwise, packets are sent as soon as ``s_axis_snap_tready`` allows,
-``m_axis_wgt_tready`` is held high, every frame ends with an end-of-frame
-packet, and weights are compared with the reference model.
+otherwise, you send packets as soon as ``s_axis_snap_tready`` allows, hold
+``m_axis_wgt_tready`` high, end every frame with an end-of-frame packet, and
+compare the weights with the reference model.
 
 1. Reset init burst (bank-init, bank-ready, bank-stall, context-deadlock,
    context-liveness, context-done-twice). Release reset and send nothing for

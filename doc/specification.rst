@@ -10,9 +10,8 @@ for eight complex weights. The block runs on one clock, ``clk``, at 82.5 MHz
 (12.12 ns) in sky130hd, and is built as a top level, ``grinnell_qrd``, with four
 hardened engine partitions, ``qrd_engine``.
 
-Ports, registers and packet formats are given in the interface description
-(``doc/interface.rst``). This document gives the function, the arithmetic, the
-cycle timeline and the physical plan.
+You will find the ports and packet formats in "grinnell-qrd
+interface".
 
 Data flow
 =========
@@ -203,14 +202,14 @@ Context slots and shadow sample sets
 ------------------------------------
 
 An engine holds ``CONTEXTS_IN_FLIGHT`` context slots (3 to 6, set in
-``qrd_pkg``). A slot holds one job: its context, k, job type, x vector,
-delta, s and progress. Each engine also has one shadow sample set per bank,
-which takes a dispatched job (context, k, job type and nine samples) while the
-slots are busy. A shadow job moves into a slot when no slot of the engine
-still has reads or init slots to issue for that bank and a slot can take it. It then issues its
-first read in the next valid slot of its bank, so jobs of one bank follow each
-other without a gap. The engine reports the move on ``disp_taken``, which frees
-the shadow for the next dispatch.
+``qrd_pkg``). A slot holds one job: its context, k, job type, x vector, delta,
+s and progress. Each engine also has one shadow sample set per bank, which
+takes a dispatched job (context, k, job type and nine samples) while the slots
+are busy. A shadow job moves into a slot when no slot of the engine still has
+reads or init slots to issue for that bank and a slot can take it. It then
+issues its first read in the next valid slot of its bank, so jobs of one bank
+follow each other without a gap. The engine reports the move on ``disp_taken``,
+which frees the shadow for the next dispatch.
 
 A slot can take a new job while its previous job still has writes in flight.
 Per slot, the x vector is loaded from the shadow set when the new job's first
@@ -260,10 +259,11 @@ adds slack.
 A job takes 44 read slots. With the next job of the same bank waiting in the
 shadow set, its first read takes the following slot of that bank, so one slot
 serves one update every 44 x 4 = 176 cycles. Four slots per engine then give 44
-cycles per update per engine, against the 48 that the specification requires.
+cycles per update per engine, which is compared with the required rate in
+Sizes and margins.
 
 Init jobs use the same slot schedule as updates. They issue no reads, and
-write the init values 20 cycles after each of their 44 slots.
+write the init values at the write offset of each of their slots.
 
 Completion
 ----------
@@ -294,7 +294,7 @@ port:
    T+1   crossbar input register
    T+2   bank address register (at the SRAM)
    T+3   SRAM internal latch, data driven after the falling edge
-   T+4   read data capture register (within 100 um of dout1)
+   T+4   read data capture register (see SRAM read capture)
    T+5   return mux register
    T+6   engine response register (engine pins)
    ===== ==========================================
@@ -313,12 +313,11 @@ is three cycles after the readout's request, and the readout's data arrive
 nine cycles after it. Every cycle of a bank has an owner, so the
 readout reads one word per cycle and a 36-word solve reads in 36 cycles plus
 the few idle cycles that back-substitution inserts. The engine skips the
-stolen slot, and its write slot 20 cycles later stays empty. A stolen slot
-delays one job by four cycles.
+stolen slot, and its matching write slot stays empty. A stolen slot delays one
+job by four cycles.
 
-This replaces a policy that waited 32 cycles for an idle slot before stealing.
-With banks almost fully used by updates, that policy made a word wait about 22
-cycles and a solve about 800, so solves fell behind on the sustained workload.
+The reason for stealing without waiting for an idle slot is given in
+"grinnell-qrd design review" (Second review, S1).
 
 Scheduler
 =========
@@ -334,11 +333,11 @@ and persists until the next configure or reset.
 Job order
 ---------
 
-Within a frame a context's slot takes at most one each of init, configure,
-snapshot and solve. They are applied in that order. The scheduler runs the jobs
-of one context strictly in order:
+A context's slot holds at most one job of each type in a frame, as set out in
+"grinnell-qrd interface" (Frames and ordering). The scheduler runs the jobs of
+one context strictly in the order below.
 
-* init: dispatched to an engine when the context is not busy; ready is set on
+* init: dispatched to an engine when the context is not busy. Ready is set on
   its completion.
 * configure: sets k in the table. It takes effect for jobs dispatched after
   it, and needs no idle context because a running job carries its own k.
@@ -354,22 +353,20 @@ Dispatch
 --------
 
 A dispatch sends one job to one engine over the dispatch bus in seven beats,
-one per word of the sample slot, with the context, job type and k held on
-every beat. The scheduler keeps one credit per engine and bank. A dispatch to
-an engine's shadow set of bank b takes the credit, and ``disp_taken`` for that
-bank returns it. Any engine with the credit for the context's bank can take
+in the format given in "grinnell-qrd interface" (Engine partition ports). The
+scheduler keeps one credit per engine and bank. A dispatch to an engine's
+shadow set of bank b takes the credit, and ``disp_taken`` for that bank
+returns it. Any engine with the credit for the context's bank can take
 the job. Contexts are served in round-robin order among those that can run.
 
 Frames and buffers
 ------------------
 
-A frame closes on an end-of-frame packet, or on a packet that would break the
-per-slot rule (a repeated type, or a type earlier in the order than one already
-in the slot). The closing packet goes into the next frame. After a frame
-closes, ``s_axis_snap_tready`` stays low until the draining buffer has been
-read out completely, that is, until every job of every slot in it has been
-dispatched, applied or started. The buffers then swap, and the closed frame
-drains while the other buffer fills.
+A frame closes under the rules of "grinnell-qrd interface" (Frames and
+ordering), which also hold ``s_axis_snap_tready`` low until the draining buffer
+has been read out. The draining buffer counts as read out once every job of
+every slot in it has been dispatched, applied or started. The buffers then
+swap, and the closed frame drains while the other buffer fills.
 
 Sample buffer slot
 ------------------
@@ -396,17 +393,16 @@ Reset
 
 ``rst_n`` is asserted asynchronously and released synchronously through a
 two-stage synchronizer. While ``test_mode`` is high the synchronizer is
-bypassed and ``rst_n`` resets the logic directly. During reset
-``s_axis_snap_tready`` and ``m_axis_wgt_tvalid`` are low. Reset clears the
+bypassed and ``rst_n`` resets the logic directly. Reset clears the
 context table (all contexts pending init, k = 4), both buffers' job flags, the
 ingest parser, the dispatch credits, the engines' slots and shadows and the
 back-substitution state. The SRAMs are not reset. After reset the scheduler
 runs the 40 init jobs, so every context is defined before any update or solve
-reads it. ``s_axis_snap_tready`` rises in the third cycle after ``rst_n``
-rises, once the synchronizer and the registered ready have released, and
-packets are accepted from then on. Their jobs wait behind the init jobs.
+reads it. You can send packets as soon as ``s_axis_snap_tready`` rises after
+the release (see "grinnell-qrd interface", Top-level ports), and their jobs
+wait behind the init jobs.
 
-``rst_n`` must be low for at least four ``clk`` cycles: two for the
+You must hold ``rst_n`` low for at least four ``clk`` cycles, two for the
 synchronizer and two for the registered engine ports.
 
 Sizes and margins
@@ -425,10 +421,10 @@ Sizes and margins
    readout                      36 words per solve             about 1%
    ============================ ============================== =============
 
-An engine needs one update every 48 cycles. Four slots, each doing one update
-per 176 cycles, give one per 44, so 4 cycles (8%) are left for stolen slots,
-dispatch gaps and frame swaps. Four engines need one dispatch every 11 cycles,
-and a dispatch takes 7. The ingest writes seven words per snapshot through one
+An engine needs one update every 48 cycles. Four slots give one per 44 (see
+Cycle timeline), so 4 cycles (8%) are left for stolen slots, dispatch gaps and
+frame swaps. Four engines need one dispatch every 11 cycles, and a dispatch
+takes 7. The ingest writes seven words per snapshot through one
 port and takes six beats per snapshot, so it keeps ahead of the engines.
 
 The sustained workload solves every context after each 64 of its updates, all
@@ -453,8 +449,9 @@ Port budgets
 
 The engine's budget leaves 60% of the period to the top on each side, so the
 top's spine paths between a unit register and an engine pin get 7.27 ns less
-the engine's own clock-to-output or setup. Every engine port is registered
-next to its pin, so the same budget holds in all four positions.
+the engine's own clock-to-output or setup. Because every engine port is
+registered next to its pin ("grinnell-qrd interface", Engine partition ports),
+the same budget holds in all four positions.
 
 SRAM read capture
 -----------------
@@ -479,9 +476,10 @@ slot and shadow registers and on the back-substitution datapath. ``scan_en``
 opens every gate during shift.
 
 Scan runs at 25 MHz (40 ns) in the shift mode with ``scan_en`` and
-``test_mode`` high. It uses ``sdfxtp`` and ``sdfrtp`` flops, stitched by
-placement: chains 4e to 4e + 3 in engine e and chains 16 to 19 in the top
-level. No chain ends on the reset synchronizer's first stage.
+``test_mode`` high. The chains use ``sdfxtp`` and ``sdfrtp`` flops and are
+stitched by placement into the engines and the top level as listed in
+"grinnell-qrd interface" (Top-level ports). No chain ends on the reset
+synchronizer's first stage.
 
 Power
 =====
