@@ -290,9 +290,12 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 if {![design_is_routed]} { error "eco: unrouted nets remain" }
 
-# Fill and connect
+# Fill and connect. Release the holds of flow/eco_timing.tcl first, because
+# global_connect skips a held cell, and the route's repair leaves port buffers
+# with no supply connection until then (wire13000 on scan_out[6] of the top).
 filler_placement $::env(FILL_CELLS)
 check_placement
+foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
 global_connect
 
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
