@@ -1,6 +1,6 @@
-=====================================
+======================================
 grinnell_qrd: ECO with long nets split
-=====================================
+======================================
 
 The top routed on the engine's final views with the channel mouths kept free
 (``runs/top_route_4.rst``) left its slew and antenna misses to the post-route
