@@ -4,33 +4,33 @@ grinnell_qrd,bench_cycles_per_update,46.67
 grinnell_qrd,bench_solve_latency_max,3498
 grinnell_qrd,bench_window_end_ns,724176
 grinnell_qrd,bench_window_start_ns,90.9
-grinnell_qrd,cell_area_um2,346800
+grinnell_qrd,cell_area_um2,299012
 grinnell_qrd,core_area_um2,6.97818e+06
 grinnell_qrd,die_area_um2,7.01119e+06
-grinnell_qrd,excepted_endpoints,6
-grinnell_qrd,exceptions,7
-grinnell_qrd,hold_slack_ns,-0.542796
+grinnell_qrd,excepted_endpoints,22
+grinnell_qrd,exceptions,8
+grinnell_qrd,hold_slack_ns,0.050216
 grinnell_qrd,max_delays_ns,24.24
 grinnell_qrd,period_ns,12.12
-grinnell_qrd,power_mw,356.463
-grinnell_qrd,setup_slack_ns,-1.61823
+grinnell_qrd,power_mw,346.717
+grinnell_qrd,setup_slack_ns,1.10054
 grinnell_qrd,synth_cells,21752
-grinnell_qrd,timed_endpoints,18847
-grinnell_qrd,wire_length_um,3.10491e+06
+grinnell_qrd,timed_endpoints,18831
+grinnell_qrd,wire_length_um,2.69604e+06
 qrd_engine,bench_cycles,60150
 qrd_engine,bench_cycles_per_update,46.67
 qrd_engine,bench_solve_latency_max,3498
 qrd_engine,bench_window_end_ns,724176
 qrd_engine,bench_window_start_ns,90.9
-qrd_engine,cell_area_um2,363990
+qrd_engine,cell_area_um2,363908
 qrd_engine,core_area_um2,587393
 qrd_engine,die_area_um2,595231
 qrd_engine,excepted_endpoints,0
 qrd_engine,exceptions,5
-qrd_engine,hold_slack_ns,0.044814
+qrd_engine,hold_slack_ns,0.04936
 qrd_engine,period_ns,12.12
-qrd_engine,power_mw,59.9105
-qrd_engine,setup_slack_ns,0.585351
+qrd_engine,power_mw,59.8828
+qrd_engine,setup_slack_ns,0.549744
 qrd_engine,synth_cells,38957
 qrd_engine,timed_endpoints,21619
-qrd_engine,wire_length_um,1.65985e+06
+qrd_engine,wire_length_um,1.6589e+06
