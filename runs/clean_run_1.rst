@@ -296,7 +296,11 @@ every check:
 Every other figure of the top equals the table above. The IR drop of the
 two levels sums to 0.451% on VDD and 0.445% on VSS, against the 3% rail
 budget, with each engine loaded with the 59.88 mW of its own run. The flat
-timing of the rerun gave the same figures as this run.
+timing of the rerun gave the same figures as this run, the scan shift, the
+four-state run and the bank latency passed again, and ``make signoff`` ended
+with ``signoff: every level and check passed`` after 80 minutes.
+``make check-views`` on the rerun's hand-off views passed, with the same
+slack as above and no open supply pin.
 
 .. table:: Before and after the ECO fix
 
