@@ -14,7 +14,7 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
   engine-synth engine-floorplan engine-gpl engine-place engine-cts engine-grt engine-route engine-eco engine-finish \
   engine-abstract engine-abstract_place engine-abstract_cts engine-check engine-handoff engine-signoff top-handoff \
   top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-eco top-finish top-check \
-  early ci model unit signoff handoff check-views
+  early ci model unit signoff handoff check-views clock-latency
 
 # The top starts from the engine's final abstract, or from its placement or
 # clock tree (ENGINE_VIEW=abstract_place or abstract_cts) while the engine is
@@ -25,7 +25,7 @@ help:
 	@echo "targets: engine-synth engine-floorplan engine-place engine-cts engine-grt engine-route engine-eco engine-finish"
 	@echo "         engine-abstract engine-abstract_place engine-check"
 	@echo "         top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-finish top-check"
-	@echo "         early ci model unit designs views derate"
+	@echo "         early ci model unit designs views derate handoff check-views clock-latency"
 
 # Design file lists, kit views and derates
 designs:
@@ -129,6 +129,12 @@ QRD_HANDOFF_DIR ?= build/handoff
 
 check-views:
 	$(PYTHON) scripts/check_views.py --views $(QRD_HANDOFF_DIR)
+
+# The clock latency of the finished top at ss, tt and ff, one corner in a
+# session, from its earliest and its latest sink, to compare with the clock
+# tree paths of its timing models
+clock-latency:
+	$(STAGE) grinnell_qrd latency
 
 # The engine's sign-off, with its verdict kept for the signoff target. It
 # runs beside the top's build, which needs only the engine's views.

@@ -32,7 +32,7 @@ ORDER = ["synth", "floorplan", "gpl", "place", "cts", "grt", "route", "eco", "fi
 # Abstracts of the engine: from its placement or its clock tree, so that the
 # top can start early, and from its final layout. All write the same views.
 ABSTRACTS = {"abstract_place": ("place", "3_place"), "abstract_cts": ("cts", "4_cts"), "abstract": ("finish", "6_final")}
-CHECKS = ["check", "report", "handoff"]
+CHECKS = ["check", "report", "handoff", "latency"]
 
 
 def work(level):
@@ -288,6 +288,18 @@ def main():
         script(args.level, "flow/report_place.tcl", log, environment)
         with open(log) as handle:
             sys.stdout.write("".join(line for line in handle if line.startswith("report:")))
+        return
+    if args.stage == "latency":
+        log = os.path.join(work(args.level), "latency.log")
+        if os.path.isfile(log):
+            os.remove(log)
+        for corner in ("slow", "typ", "fast"):
+            script(args.level, "scripts/clock_latency.tcl", log, environment, "CORNERS=%s" % corner)
+        with open(log) as handle:
+            lines = [line for line in handle if line.startswith("latency:")]
+        if len(lines) != 12:
+            sys.exit("error: %d of 12 latency lines in %s" % (len(lines), os.path.relpath(log, ROOT)))
+        sys.stdout.write("".join(lines))
         return
     if args.stage in CHECKS:
         environment.setdefault("QRD_CHECK_DB", os.path.join(results(args.level), "3_3_place_gp.odb"))
