@@ -27,3 +27,5 @@ top_route_4_grt,grinnell_qrd,grt,0.784,0.0,0.048,0,,,926b749,"fourth pass: reado
 top_route_4_mouths,grinnell_qrd,route,0.660,0.0,0.021,0,0,,91f4605,"own extraction before the ECO; channel mouths kept free; 78 slews (worst 1.27 ns), 31 antenna nets; route 95.2 min on 3 threads"
 clean_run_1_engine,qrd_engine,signoff,0.550,0.0,0.049,0,0,363908,3a0316f,"make signoff from an empty build; SIGNOFF PASS and --release PASS; 44,053 cells, 63.6%; route 48.4 min; ECO 27.9 min, 574 slews to 0"
 clean_run_1_top,grinnell_qrd,signoff,1.101,0.0,0.050,0,0,299012,3a0316f,"make signoff from an empty build; SIGNOFF FAIL on grid and ir (148 supply pins of 37 held port buffers on no net) and record; route 86.7 min; ECO 32.0 min, 71 slews and 26 antenna nets to 0; 4 h 57 min in all"
+release_1_engine,qrd_engine,signoff,0.550,0.0,0.049,0,0,363908,c0bb84a,"release 1.0: make signoff from an empty build; SIGNOFF PASS, --record and --release PASS; route 44.7 min; ECO 22.2 min, 574 slews to 0"
+release_1_top,grinnell_qrd,signoff,1.101,0.0,0.050,0,0,299012,c0bb84a,"release 1.0: make signoff from an empty build; SIGNOFF PASS, --record PASS, --release PASS; IR 0.442%; route 66.1 min; ECO 24.0 min, 71 slews and 26 antenna nets to 0; 3 h 58 min in all"
