@@ -20,9 +20,10 @@ hand-off view of both levels and passed.
 
 The run took 3 h 58 min of wall time (``/usr/bin/time``: 3:58:27, peak
 resident memory 7.4 GB, exit status 0), against 4 h 57 min for the first
-clean run on commit ``3a0316f`` (``runs/clean_run_1.rst``). No sign-off run
-ran beside the top's route this time, and the routes of both levels were
-shorter (44.7 and 66.1 minutes, against 48.4 and 86.7).
+clean run on commit ``3a0316f`` (``runs/clean_run_1.rst``). The detailed
+routes of both levels were shorter (44.7 and 66.1 minutes, against 48.4 and
+86.7). The engine's ``--record`` and ``--release`` runs overlapped only the
+first 20 minutes of the top's route this time, against all of it before.
 
 Stage times
 ===========
