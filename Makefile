@@ -13,7 +13,7 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 .PHONY: help designs views derate \
   engine-synth engine-floorplan engine-gpl engine-place engine-cts engine-grt engine-route engine-eco engine-finish \
   engine-abstract engine-abstract_place engine-abstract_cts engine-check engine-handoff engine-signoff top-handoff \
-  top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-eco top-finish top-check \
+  top-build top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-eco top-finish top-check \
   early ci model unit signoff handoff check-views clock-latency
 
 # The top starts from the engine's final abstract, or from its placement or
@@ -119,21 +119,28 @@ handoff: engine-handoff top-handoff
 engine-handoff: engine-abstract
 	$(STAGE) qrd_engine handoff
 
-top-handoff: engine-abstract
+# The top's timing models are written with the engine's, so its hand-off
+# waits for both the top's layout and the engine's views.
+top-build: engine-abstract
 	$(MAKE) --no-print-directory top-finish ENGINE_VIEW=abstract
+
+top-handoff: top-build engine-handoff
 	$(STAGE) grinnell_qrd handoff
 
-# Load the hand-off views in OpenROAD and report their timing. Both targets
+# Load the hand-off views in OpenROAD, time them against the sign-off
+# figures, and validate each timing model against its netlist. Both targets
 # take another folder from QRD_HANDOFF_DIR.
 QRD_HANDOFF_DIR ?= build/handoff
+export QRD_HANDOFF_DIR
 
-check-views:
+check-views: clock-latency
 	$(PYTHON) scripts/check_views.py --views $(QRD_HANDOFF_DIR)
 
-# The clock latency of the finished top at ss, tt and ff, one corner in a
-# session, from its earliest and its latest sink, to compare with the clock
-# tree paths of its timing models
+# The clock latency of both finished levels in each mode at ss, tt and ff,
+# one corner in a session, from the earliest and the latest sink, to compare
+# with the clock tree paths of their timing models
 clock-latency:
+	$(STAGE) qrd_engine latency
 	$(STAGE) grinnell_qrd latency
 
 # The engine's sign-off, with its verdict kept for the signoff target. It

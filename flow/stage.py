@@ -2,10 +2,12 @@
 # Flow stage runner
 
 import argparse
+import concurrent.futures
 import glob
 import hashlib
 import json
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -204,8 +206,28 @@ def eco(level, log, environment):
     shutil.copyfile(os.path.join(results(level), "5_4_eco.odb"), os.path.join(results(level), "5_route.odb"))
 
 
+MODES = ("func", "shift")
+VIEWS = ("slow", "typ", "fast")
+
+
+def handoff_root(environment):
+    return os.path.abspath(environment.get("QRD_HANDOFF_DIR") or os.path.join(ROOT, "build", "handoff"))
+
+
+# The top is timed with the engine's hand-off model of the same mode and
+# corner, whose clock tree paths hold the engine's own latency
+def view_settings(level, mode, view, root):
+    if level != "grinnell_qrd":
+        return []
+    model = os.path.join(root, "qrd_engine", "qrd_engine_%s_%s.lib" % (mode, view))
+    if not os.path.isfile(model):
+        sys.exit("error: missing %s; write the engine's hand-off views first" % model)
+    sram = os.path.join(ROOT, "build", "views", "sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib")
+    return ["ADDITIONAL_%s_LIBS=%s %s" % (view.upper(), sram, model)]
+
+
 def handoff(level, environment):
-    root = os.path.abspath(environment.get("QRD_HANDOFF_DIR") or os.path.join(ROOT, "build", "handoff"))
+    root = handoff_root(environment)
     out = os.path.join(root, level)
     if os.path.isdir(out):
         shutil.rmtree(out)
@@ -217,41 +239,155 @@ def handoff(level, environment):
     print("[%s handoff] writing %s, log %s" % (level, out, log), flush=True)
     environment.pop("SIGNOFF_MODE", None)
     environment.pop("SIGNOFF_CORNER", None)
-
-    # Abstract and timing models, one corner per session
-    environment["QRD_ABSTRACT_SOURCE"] = "6_final"
-    environment["QRD_ABSTRACT_OUT"] = out
-    for corner in ("slow", "typ", "fast"):
-        script(level, "flow/abstract.tcl", log, environment, "CORNERS=%s" % corner, logs)
-
-    # Netlists, and the SDC of each mode in a session of its own, since a
-    # second read_sdc cannot replace port budgets that name a reference pin
     environment["QRD_HANDOFF_OUT"] = out
-    for mode in ("func", "shift"):
-        environment["SIGNOFF_MODE"] = mode
-        if mode == "func":
-            environment["QRD_HANDOFF_NETLISTS"] = "1"
-        else:
-            environment.pop("QRD_HANDOFF_NETLISTS", None)
-        script(level, "scripts/handoff_views.tcl", log, environment, logs)
-    environment.pop("SIGNOFF_MODE")
+    environment["QRD_SLEWS"] = os.path.join(root, "slews")
 
-    # Layout and parasitics
-    copies = [("6_final.gds", level + ".gds"), ("6_final.spef", level + ".spef")]
-    for name, target in copies:
-        path = os.path.join(results(level), name)
-        if not os.path.isfile(path):
-            sys.exit("error: missing %s" % path)
-        shutil.copyfile(path, os.path.join(out, target))
+    # Parasitics of each corner, and the slews of the inputs under their drivers
+    script(level, "scripts/handoff_extract.tcl", log, environment, logs)
+    side_by_side(level, [("scripts/handoff_slew.tcl", environment,
+                          ["CORNERS=%s" % view, "RUN_LOG_NAME_STEM=handoff_slew_%s" % view]
+                          + view_settings(level, "func", view, root)) for view in VIEWS], log, logs)
+
+    # Timing models, one mode at one corner in a session, and the netlists
+    # and the SDC of each mode in a session of its own, since a second
+    # read_sdc cannot replace port budgets that name a reference pin
+    sessions = []
+    for mode in MODES:
+        for view in VIEWS:
+            sessions.append(("scripts/handoff_models.tcl", dict(environment, SIGNOFF_MODE=mode),
+                             ["CORNERS=%s" % view, "RUN_LOG_NAME_STEM=handoff_models_%s_%s" % (mode, view)]
+                             + view_settings(level, mode, view, root)))
+        settings = dict(environment, SIGNOFF_MODE=mode)
+        if mode == "func":
+            settings["QRD_HANDOFF_NETLISTS"] = "1"
+        sessions.append(("scripts/handoff_views.tcl", settings, ["RUN_LOG_NAME_STEM=handoff_views_%s" % mode]))
+    side_by_side(level, sessions, log, logs)
+    for mode in MODES:
+        for view in VIEWS:
+            derate_model(out, "%s_%s_%s" % (level, mode, view))
+
+    # Layout
+    path = os.path.join(results(level), "6_final.gds")
+    if not os.path.isfile(path):
+        sys.exit("error: missing %s" % path)
+    shutil.copyfile(path, os.path.join(out, level + ".gds"))
 
     # Check that every view was written
-    views = [level + suffix for suffix in (".gds", ".lef", "_slow.lib", "_typ.lib", "_fast.lib", ".v", ".pg.v",
-                                           ".spef", ".func.sdc", ".shift.sdc")]
+    views = handoff_views(level)
     missing = [name for name in views if not os.path.isfile(os.path.join(out, name))]
     if missing:
         sys.exit("error: %s handoff did not write %s" % (level, ", ".join(missing)))
     for name in views:
         print("  %s" % os.path.join(out, name))
+
+
+# Write the model with the derated arcs that its session listed in place of
+# the nominal ones: check arcs by pin, type and data edge, and the clock tree
+# paths by side and clock edge
+TIMING_PIN = re.compile(r'^\s*pin\("([^"]+)"\)')
+TIMING_GROUP = re.compile(r"^\s*timing\(\)\s*\{")
+TIMING_TYPE = re.compile(r"^\s*timing_type\s*:\s*(\w+)\s*;")
+TABLE = re.compile(r"^\s*(rise_constraint|fall_constraint|cell_rise|cell_fall|rise_transition|fall_transition)\(")
+VALUES = re.compile(r'^(\s*values\(")([^"]+)("\);.*)$')
+
+
+def derate_model(out, library):
+    arcs = {}
+    with open(os.path.join(out, library + ".arcs")) as handle:
+        for line in handle:
+            words = line.split()
+            if words[0] == "tree":
+                arcs[("clk", words[1] + "_clock_tree_path", words[2])] = float(words[3])
+            else:
+                arcs[(words[1], words[2], words[3])] = float(words[4])
+    pin = kind = table = None
+    done = set()
+    lines = []
+    with open(os.path.join(out, library + ".nominal.lib")) as handle:
+        for line in handle:
+            found = TIMING_PIN.match(line)
+            if found:
+                pin, kind, table = found.group(1), None, None
+            if TIMING_GROUP.match(line):
+                kind, table = None, None
+            found = TIMING_TYPE.match(line)
+            if found:
+                kind = found.group(1)
+            found = TABLE.match(line)
+            if found:
+                table = found.group(1)
+            edge = "rise" if table and table.startswith(("rise", "cell_rise")) else "fall"
+            found = VALUES.match(line)
+            checked = table and table.endswith("constraint") or kind and kind.endswith("_clock_tree_path")
+            if found and checked and (pin, kind, edge) in arcs:
+                line = "%s%.5f%s\n" % (found.group(1), arcs[(pin, kind, edge)], found.group(3))
+                done.add((pin, kind, edge))
+            lines.append(line)
+    trees = [key for key in arcs if key[1].endswith("_clock_tree_path")]
+    if not set(trees) <= done or len(trees) != 4:
+        sys.exit("error: %s lacks clock tree paths on clk" % library)
+    with open(os.path.join(out, library + ".lib"), "w") as handle:
+        handle.write("".join(lines))
+    os.remove(os.path.join(out, library + ".nominal.lib"))
+    os.remove(os.path.join(out, library + ".arcs"))
+    unused = sorted("%s %s %s" % key for key in set(arcs) - done)
+    print("  %s: %d derated check arcs and 4 clock tree paths set, %d listed arcs without a table%s"
+          % (library, len(done) - 4, len(unused), (" (%s)" % ", ".join(unused[:4])) if unused else ""), flush=True)
+
+
+# Run single-threaded sessions side by side, each with a log of its own,
+# and append the logs in order
+def side_by_side(level, sessions, log, logs):
+    parts = ["%s.%d" % (log, index) for index in range(len(sessions))]
+    for part in parts:
+        if os.path.isfile(part):
+            os.remove(part)
+    with concurrent.futures.ThreadPoolExecutor(max_workers=len(sessions)) as pool:
+        running = [pool.submit(script, level, name, part, settings, logs, *extra)
+                   for (name, settings, extra), part in zip(sessions, parts)]
+        failed = []
+        for future in running:
+            try:
+                future.result()
+            except SystemExit as error:
+                failed.append(str(error))
+    with open(log, "a") as handle:
+        for part in parts:
+            if os.path.isfile(part):
+                with open(part) as piece:
+                    handle.write(piece.read())
+                os.remove(part)
+    if failed:
+        sys.exit("\n".join(failed))
+
+
+def handoff_views(level):
+    views = [level + suffix for suffix in (".gds", ".lef", ".v", ".pg.v", ".func.sdc", ".shift.sdc")]
+    views += ["%s_%s.spef" % (level, view) for view in VIEWS]
+    views += ["%s_%s_%s.lib" % (level, mode, view) for mode in MODES for view in VIEWS]
+    return views
+
+
+# Clock latency of the finished level in each mode at each corner, from the
+# hand-off parasitics, to compare with the clock tree paths of its models
+def latency(level, environment):
+    root = handoff_root(environment)
+    log = os.path.join(root, level + ".latency.log")
+    if os.path.isfile(log):
+        os.remove(log)
+    environment["QRD_HANDOFF_OUT"] = os.path.join(root, level)
+    environment["QRD_SLEWS"] = os.path.join(root, "slews")
+    sessions = [("scripts/clock_latency.tcl", dict(environment, SIGNOFF_MODE=mode),
+                 ["CORNERS=%s" % view, "RUN_LOG_NAME_STEM=clock_latency_%s_%s" % (mode, view)]
+                 + view_settings(level, mode, view, root)) for mode in MODES for view in VIEWS]
+    side_by_side(level, sessions, log, "LOG_DIR=%s" % os.path.join(root, "logs", level))
+    with open(log) as handle:
+        lines = [line for line in handle if line.startswith("latency:")]
+    if len(lines) != 4 * len(MODES) * len(VIEWS):
+        sys.exit("error: %d of %d latency lines in %s" % (len(lines), 4 * len(MODES) * len(VIEWS), log))
+    with open(os.path.join(root, level + ".latency"), "w") as handle:
+        handle.write("".join(lines))
+    sys.stdout.write("".join(lines))
 
 
 def main():
@@ -290,16 +426,7 @@ def main():
             sys.stdout.write("".join(line for line in handle if line.startswith("report:")))
         return
     if args.stage == "latency":
-        log = os.path.join(work(args.level), "latency.log")
-        if os.path.isfile(log):
-            os.remove(log)
-        for corner in ("slow", "typ", "fast"):
-            script(args.level, "scripts/clock_latency.tcl", log, environment, "CORNERS=%s" % corner)
-        with open(log) as handle:
-            lines = [line for line in handle if line.startswith("latency:")]
-        if len(lines) != 12:
-            sys.exit("error: %d of 12 latency lines in %s" % (len(lines), os.path.relpath(log, ROOT)))
-        sys.stdout.write("".join(lines))
+        latency(args.level, environment)
         return
     if args.stage in CHECKS:
         environment.setdefault("QRD_CHECK_DB", os.path.join(results(args.level), "3_3_place_gp.odb"))

@@ -3,6 +3,7 @@
 
 import argparse
 import concurrent.futures
+import csv
 import mmap
 import os
 import re
@@ -14,18 +15,62 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 LEVELS = ("qrd_engine", "grinnell_qrd")
 MODES = ("func", "shift")
 CORNERS = (("ss_100C_1v60", "slow"), ("tt_025C_1v80", "typ"), ("ff_n40C_1v95", "fast"))
-SUFFIXES = (".gds", ".lef", "_slow.lib", "_typ.lib", "_fast.lib", ".v", ".pg.v", ".spef", ".func.sdc", ".shift.sdc")
-FIGURE = re.compile(r"^views: (\S+) (func|shift) (\S+) (setup|hold) (-?\d+\.\d+)$")
-NOTE = re.compile(r"^views: (\S+) (func|shift|netlist) (linked|lef pins|spef unannotated|period|liberty|supplies|done)\b")
-TREE = re.compile(r'timing_type\s*:\s*(min|max)_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([-\d.]+)"\)')
+PERIODS = {"func": 12.12, "shift": 40.0}
+SIGNOFF = os.path.join(ROOT, "runs", "release_1_timing.csv")
+
+# Bounds against sign-off, the latency report and the netlist
+SIGNOFF_SHARE = 0.02
+LATENCY_SHARE = 0.01
+LATENCY_FLOOR = 0.010
+PORT_BOUND = 0.020
+
+FIGURE = re.compile(r"^views: (\S+) (func|shift) (\S+)( model)? (setup|hold) (-?\d+\.\d+)$")
+PORT = re.compile(r"^views: port (\S+) (func|shift) (\S+)( model)? (\S+) setup (-?\d+\.\d+|none) hold (-?\d+\.\d+|none)$")
+SPREAD = re.compile(r"^views: spread (\S+) (func|shift) (\S+) (\S+) (-?\d+\.\d+)$")
+REFERENCE = re.compile(r"^views: reference (\S+) (func|shift) (\S+) (\S+) min (-?\d+\.\d+) max (-?\d+\.\d+)$")
+NOTE = re.compile(r"^views: (\S+) (func|shift|netlist) (\S+ )?(model )?"
+                  r"(linked|lef pins|spef|period|liberty|supplies|done)\b")
+TREE = re.compile(r"timing_type\s*:\s*(min|max)_clock_tree_path\s*;(.*?)\}\s*\}", re.S)
+TABLE = re.compile(r'(cell_rise|cell_fall)\(scalar\)\s*\{\s*values\("([-\d.eE+]+)"\)')
+LATENCY = re.compile(r"^latency: (func|shift)\s+(slow|typ|fast)\s+(rise|fall)\s+internal 1\s+min\s+(-?\d+\.\d+)\s+"
+                     r"max\s+(-?\d+\.\d+) ns")
+INPUT_DELAY = re.compile(r"^(set_(?:input|output)_delay) (-?[\d.]+) (.*)-reference_pin \[get_pins \{([^}]+)\}\] (.*)$")
+PORT_DECLARATION = re.compile(r"^\s*(input|output|inout)\s+(\[\d+:\d+\]\s+)?([A-Za-z_][\w$]*|\\\S+)\s*;")
+
+# A model has one delay arc to each output, from its slowest path, so its
+# hold slack there is late by up to the spread to the output's fastest path
+SPREAD_CAUSE = "one delay arc to the output, from its slowest path"
 
 
 class Failure(Exception):
     pass
 
 
-def views_of(level):
-    return [level + suffix for suffix in SUFFIXES]
+# Name the views of a level, as release 1.0 or as this release writes them
+class Views:
+    def __init__(self, folder, names):
+        self.folder = folder
+        self.names = names
+
+    def path(self, level, name):
+        return os.path.join(self.folder, level, name)
+
+    def model(self, level, mode, view):
+        if self.names == "1.0":
+            return self.path(level, "%s_%s.lib" % (level, view))
+        return self.path(level, "%s_%s_%s.lib" % (level, mode, view))
+
+    def spef(self, level, view):
+        if self.names == "1.0":
+            return self.path(level, level + ".spef")
+        return self.path(level, "%s_%s.spef" % (level, view))
+
+    def files(self, level):
+        paths = [self.path(level, level + suffix) for suffix in (".gds", ".lef", ".v", ".pg.v", ".func.sdc",
+                                                                  ".shift.sdc")]
+        paths += sorted({self.spef(level, view) for _, view in CORNERS})
+        paths += sorted({self.model(level, mode, view) for mode in MODES for _, view in CORNERS})
+        return paths
 
 
 # Check the GDS stream: a header first, the level's own structure, and the end of the library last
@@ -48,35 +93,120 @@ def check_gds(path, level):
     print("check_views: %s gds holds structure %s, %.1f MB" % (level, level, os.path.getsize(path) / 1e6), flush=True)
 
 
-# Read the clock insertion delay of each timing model, which must fall from ss to ff
-def check_models(folder, level):
-    delays = []
-    for corner, view in CORNERS:
-        path = os.path.join(folder, "%s_%s.lib" % (level, view))
-        with open(path) as handle:
-            text = handle.read()
-        if not re.search(r"^\s*library\s*\(\s*%s_%s\s*\)" % (level, view), text, re.M):
-            raise Failure("%s does not define library %s_%s" % (path, level, view))
-        tree = dict(TREE.findall(text))
-        if set(tree) != {"min", "max"}:
-            raise Failure("%s has no clock tree path on clk" % path)
-        delays.append((corner, float(tree["min"]), float(tree["max"])))
-        print("check_views: %s clk insertion delay at %s %.3f to %.3f ns" % (level, corner, delays[-1][1], delays[-1][2]),
-              flush=True)
-    late = [delay for _, _, delay in delays]
-    if not late[0] > late[1] > late[2]:
-        raise Failure("%s insertion delays do not fall from ss to ff (%s); were the models written in one session?"
-                      % (level, ", ".join("%.3f" % delay for delay in late)))
-    return delays
+# Read the clock tree paths of a model: {(min|max, rise|fall): ns}
+def tree_paths(path):
+    library = os.path.splitext(os.path.basename(path))[0]
+    with open(path) as handle:
+        text = handle.read()
+    if not re.search(r"^\s*library\s*\(\s*%s\s*\)" % re.escape(library), text, re.M):
+        raise Failure("%s does not define library %s" % (path, library))
+    paths = {}
+    for kind, body in TREE.findall(text):
+        for table, value in TABLE.findall(body):
+            paths[(kind, table[5:])] = float(value)
+    if {kind for kind, _ in paths} != {"min", "max"}:
+        raise Failure("%s has no clock tree path on clk" % path)
+    return paths
 
 
-def session(args, level, mode):
-    log = os.path.join(args.out, "%s-%s.log" % (level, mode))
-    environment = dict(os.environ, QRD_LEVEL=level, QRD_VIEW_MODE=mode, QRD_VIEWS=args.views,
-                       QRD_SRAM_VIEWS=args.sram_views)
+# Compare every model's clock tree paths with the latency report
+def check_trees(views, level, latency_folder):
+    report = os.path.join(latency_folder, level + ".latency")
+    if not os.path.isfile(report):
+        raise Failure("no latency report %s; run make clock-latency" % report)
+    measured = {}
+    with open(report) as handle:
+        for line in handle:
+            found = LATENCY.match(line)
+            if found:
+                mode, view, edge, low, high = found.groups()
+                measured[(mode, view, "min", edge)] = float(low)
+                measured[(mode, view, "max", edge)] = float(high)
+    misses = []
+    for mode in MODES:
+        for corner, view in CORNERS:
+            paths = tree_paths(views.model(level, mode, view))
+            for (kind, edge), value in sorted(paths.items()):
+                if (mode, view, kind, edge) not in measured:
+                    raise Failure("%s lacks the %s %s %s %s latency" % (report, mode, view, kind, edge))
+                wanted = measured[(mode, view, kind, edge)]
+                bound = max(LATENCY_SHARE * abs(wanted), LATENCY_FLOOR)
+                verdict = "ok" if abs(value - wanted) <= bound else "MISS"
+                print("check_views: %s %s %s clock tree path %s %s %.3f ns, measured %.3f ns, %s"
+                      % (level, mode, corner, kind, edge, value, wanted, verdict), flush=True)
+                if verdict != "ok":
+                    misses.append("%s %s %s %s %s" % (level, mode, corner, kind, edge))
+    if misses:
+        raise Failure("clock tree paths off the measured latency by more than %.0f%% or %.0f ps: %s"
+                      % (LATENCY_SHARE * 100, LATENCY_FLOOR * 1000, ", ".join(misses)))
+
+
+# Write a harness that holds the model in place of the netlist, with its ports
+def write_harness(netlist, level, path):
+    declarations = []
+    with open(netlist) as handle:
+        inside = False
+        for line in handle:
+            if re.match(r"^\s*module\s+%s\b" % level, line):
+                inside = True
+            elif inside and re.match(r"^\s*(endmodule|wire\b|sky130_|\S+\s+\S+\s*\()", line) and declarations:
+                break
+            if inside:
+                found = PORT_DECLARATION.match(line)
+                if found:
+                    declarations.append((found.group(1), (found.group(2) or "").strip(), found.group(3)))
+    if not declarations:
+        raise Failure("no port declarations in %s" % netlist)
+    names = [name for _, _, name in declarations]
+    lines = ["module %s_harness (%s);" % (level, ", ".join(names))]
+    lines += ["  %s %s%s;" % (direction, width + " " if width else "", name) for direction, width, name in declarations]
+    lines.append("  %s u_model (%s);" % (level, ", ".join(".%s(%s)" % (name, name) for name in names)))
+    lines.append("endmodule")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+# Write the mode's constraints for the harness: the budgets count from the
+# clock's arrival at their reference pin, which the netlist's session
+# reported, and lines on the netlist's own pins, cells and nets are dropped.
+# The timer takes the late arrival at a reference pin for setup and the
+# early one for hold, for input and output budgets alike, and no clock
+# reconvergence credit.
+def write_harness_sdc(sdc, references, path):
+    kept = []
+    dropped = 0
+    with open(sdc) as handle:
+        text = re.sub(r"\\\n\s*", " ", handle.read())
+    for line in text.splitlines():
+        found = INPUT_DELAY.match(line)
+        if found:
+            command, value, before, pin, after = found.groups()
+            if pin not in references:
+                raise Failure("no clock arrival reported at reference pin %s" % pin)
+            early, late = references[pin]
+            words = line.split()
+            sides = [side for side in ("-max", "-min") if side in words] or ["-max", "-min"]
+            for side in sides:
+                arrival = late if side == "-max" else early
+                shifted = float(value) + arrival if command == "set_input_delay" else float(value) - arrival
+                rest = after if side in words else "%s %s" % (side, after)
+                kept.append("%s %.4f %s%s" % (command, shifted, before, rest))
+        elif re.search(r"\[get_(pins|cells|nets)\b", line):
+            dropped += 1
+        else:
+            kept.append(line)
+    with open(path, "w") as handle:
+        handle.write("\n".join(kept) + "\n")
+    return dropped
+
+
+def run_session(args, level, mode, corner, kind, settings):
+    log = os.path.join(args.out, "%s-%s-%s%s.log" % (level, mode, corner, "-model" if kind == "model" else ""))
+    environment = dict(os.environ, QRD_LEVEL=level, QRD_VIEW_MODE=mode, QRD_VIEW_CORNER=corner, QRD_VIEW_KIND=kind,
+                       QRD_VIEWS=args.views, QRD_SRAM_VIEWS=args.sram_views, **settings)
     command = ["openroad", "-no_init", "-no_splash", "-exit", "-threads", "1",
                os.path.join(ROOT, "scripts", "check_views.tcl")]
-    print("check_views: %s %s started, log %s" % (level, mode, log), flush=True)
+    print("check_views: %s %s %s %s started, log %s" % (level, mode, corner, kind, log), flush=True)
     try:
         with open(log, "w") as handle:
             result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, env=environment,
@@ -84,59 +214,122 @@ def session(args, level, mode):
     except FileNotFoundError:
         raise Failure("openroad is not on PATH")
     except subprocess.TimeoutExpired:
-        raise Failure("%s %s timed out after %d s, log %s" % (level, mode, args.timeout, log))
+        raise Failure("%s %s %s %s timed out after %d s, log %s" % (level, mode, corner, kind, args.timeout, log))
     with open(log) as handle:
         lines = handle.read().splitlines()
     errors = [line for line in lines if line.startswith("[ERROR")] + [line for line in lines if line.startswith("Error")]
     if result.returncode or errors:
-        raise Failure("%s %s: %s (exit %d), log %s" % (level, mode, errors[0] if errors else "openroad failed",
-                                                      result.returncode, log))
-    figures = {}
-    done = False
+        raise Failure("%s %s %s %s: %s (exit %d), log %s" % (level, mode, corner, kind, errors[0] if errors else
+                                                            "openroad failed", result.returncode, log))
+    found = {"figures": {}, "ports": {}, "references": {}, "spreads": {}, "done": False}
     for line in lines:
         if not line.startswith("views: "):
             continue
-        found = FIGURE.match(line)
-        if found:
-            figures[(found.group(3), found.group(4))] = float(found.group(5))
+        figure = FIGURE.match(line)
+        port = PORT.match(line)
+        reference = REFERENCE.match(line)
+        spread = SPREAD.match(line)
+        if figure:
+            found["figures"][figure.group(5)] = float(figure.group(6))
+        elif port:
+            found["ports"][port.group(5)] = tuple(None if value == "none" else float(value)
+                                                  for value in port.group(6, 7))
+        elif reference:
+            found["references"][reference.group(4)] = (float(reference.group(5)), float(reference.group(6)))
+        elif spread:
+            found["spreads"][spread.group(4)] = float(spread.group(5))
         elif NOTE.match(line):
-            done = done or line.endswith(" done")
-            print("check_views: %s" % line[len("views: "):], flush=True)
+            found["done"] = found["done"] or line.endswith(" done")
+            if kind != "model":
+                print("check_views: %s" % line[len("views: "):], flush=True)
         else:
             raise Failure("unparsed line in %s: %s" % (log, line))
-    if not done:
-        raise Failure("%s %s stopped before its end, log %s" % (level, mode, log))
+    if not found["done"]:
+        raise Failure("%s %s %s %s stopped before its end, log %s" % (level, mode, corner, kind, log))
     if mode != "netlist":
-        wanted = {(corner, check) for corner, _ in CORNERS for check in ("setup", "hold")}
-        if set(figures) != wanted:
-            raise Failure("%s lacks %s" % (log, ", ".join("%s %s" % item for item in sorted(wanted - set(figures)))))
-    return figures
+        missing = {"setup", "hold"} - set(found["figures"])
+        if missing or not found["ports"]:
+            raise Failure("%s lacks %s" % (log, ", ".join(sorted(missing)) or "port slacks"))
+    return found
+
+
+# Time the netlist and then the model of one mode at one corner
+def time_pair(args, views, level, mode, corner, view):
+    engine = views.model("qrd_engine", mode, view)
+    design = run_session(args, level, mode, corner, "design", {
+        "QRD_VIEW_SPEF": views.spef(level, view), "QRD_VIEW_MODEL": views.model(level, mode, view),
+        "QRD_ENGINE_MODEL": engine})
+    harness = os.path.join(args.out, "%s-%s-%s.harness" % (level, mode, corner))
+    write_harness(views.path(level, level + ".v"), level, harness + ".v")
+    dropped = write_harness_sdc(views.path(level, "%s.%s.sdc" % (level, mode)), design["references"], harness + ".sdc")
+    model = run_session(args, level, mode, corner, "model", {
+        "QRD_VIEW_MODEL": views.model(level, mode, view), "QRD_HARNESS": harness + ".v",
+        "QRD_HARNESS_SDC": harness + ".sdc"})
+    return design, model, dropped
+
+
+# Compare each port's slack in the model with the netlist's
+def compare_ports(level, mode, corner, design, model, report):
+    failures = []
+    worst = (0.0, "")
+    if set(design["ports"]) != set(model["ports"]):
+        failures.append("%s %s %s: the harness ports differ from the netlist's" % (level, mode, corner))
+    for port in sorted(design["ports"]):
+        for index, check in enumerate(("setup", "hold")):
+            netlist = design["ports"][port][index]
+            harness = model["ports"].get(port, (None, None))[index]
+            if netlist is None and harness is None:
+                continue
+            if netlist is None or harness is None:
+                difference = float("inf")
+            else:
+                difference = harness - netlist
+            line = "%-13s %-6s %-13s %-26s %-5s %9s %9s %9s" % (
+                level, mode, corner, port, check, "none" if netlist is None else "%.4f" % netlist,
+                "none" if harness is None else "%.4f" % harness,
+                "inf" if difference == float("inf") else "%+.4f" % difference)
+            spread = design["spreads"].get(port)
+            if abs(difference) > PORT_BOUND:
+                if check == "hold" and spread is not None and 0 < difference <= spread + PORT_BOUND:
+                    line += "  known: %s, %.4f ns" % (SPREAD_CAUSE, spread)
+                else:
+                    line += "  MISS"
+                    failures.append("%s %s %s %s %s" % (level, mode, corner, port, check))
+            elif abs(difference) > abs(worst[0]):
+                worst = (difference, "%s %s %s %s" % (mode, corner, port, check))
+            report.append(line)
+    return failures, worst
 
 
 def main():
-    parser = argparse.ArgumentParser(description="load every hand-off view in OpenROAD and report its timing")
+    parser = argparse.ArgumentParser(description="load every hand-off view, time it and validate its timing models")
     parser.add_argument("--views", default=os.path.join(ROOT, "build", "handoff"),
                         help="folder with one folder of views per level")
+    parser.add_argument("--names", choices=("1.1", "1.0"), default="1.1",
+                        help="view names: by mode and corner, or release 1.0's one model a corner and single SPEF")
+    parser.add_argument("--latency", help="folder with the latency reports LEVEL.latency, by default the views folder")
+    parser.add_argument("--levels", default=",".join(LEVELS))
     parser.add_argument("--sram-views", default=os.path.join(ROOT, "build", "views"))
     parser.add_argument("--out", help="folder for the session logs, by default logs/check in the views folder")
-    parser.add_argument("--jobs", type=int, default=3)
-    parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()
     args.views = os.path.abspath(args.views)
     args.out = args.out or os.path.join(args.views, "logs", "check")
     os.makedirs(args.out, exist_ok=True)
+    views = Views(args.views, args.names)
+    levels = [level for level in args.levels.split(",") if level]
     failures = ["%s is not set" % variable for variable in ("PDK_ROOT", "FLOW_HOME") if not os.environ.get(variable)]
     tools = not failures
 
     # Look for every view, and skip the sessions of a level that lacks one
-    needed = {"qrd_engine": [], "grinnell_qrd": [os.path.join("qrd_engine", name) for name in views_of("qrd_engine")
-                                                 if name.endswith((".lef", ".lib"))]}
-    needed["grinnell_qrd"].append(os.path.join(args.sram_views, "sky130_sram_2kbyte_1rw1r_32x512_8.lef"))
     runnable = []
-    for level in LEVELS:
-        folder = os.path.join(args.views, level)
-        paths = [os.path.join(folder, name) for name in views_of(level)]
-        paths += [os.path.join(args.views, name) for name in needed[level]]
+    for level in levels:
+        paths = views.files(level)
+        if level == "grinnell_qrd":
+            paths += [views.path("qrd_engine", "qrd_engine.lef"),
+                      os.path.join(args.sram_views, "sky130_sram_2kbyte_1rw1r_32x512_8.lef")]
+            paths += sorted({views.model("qrd_engine", mode, view) for mode in MODES for _, view in CORNERS})
         missing = [path for path in paths if not os.path.isfile(path) or not os.path.getsize(path)]
         for path in missing:
             failures.append("missing or empty view %s" % path)
@@ -144,43 +337,90 @@ def main():
         if missing:
             continue
         try:
-            check_gds(os.path.join(folder, level + ".gds"), level)
-            check_models(folder, level)
+            check_gds(views.path(level, level + ".gds"), level)
         except (Failure, OSError) as error:
             failures.append(str(error))
             continue
+        try:
+            check_trees(views, level, os.path.abspath(args.latency or args.views))
+        except (Failure, OSError) as error:
+            failures.append(str(error))
         runnable.append(level)
 
-    # Load the views in OpenROAD, one mode of one level per session
-    sessions = [(level, mode) for level in runnable for mode in ("netlist",) + MODES] if tools else []
+    # Load the views in OpenROAD: the power-aware netlist of each level, and
+    # the netlist and model of each mode at each corner
+    pairs = [(level, mode, corner, view) for level in runnable for mode in MODES for corner, view in CORNERS]
     results = {}
-    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, min(args.jobs, 4))) as pool:
-        running = {pool.submit(session, args, level, mode): (level, mode) for level, mode in sessions}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+        running = {}
+        if tools:
+            for level in runnable:
+                future = pool.submit(run_session, args, level, "netlist", "tt_025C_1v80", "netlist",
+                                     {"QRD_ENGINE_MODEL": views.model("qrd_engine", "func", "typ")})
+                running[future] = (level, "netlist")
+            for pair in pairs:
+                running[pool.submit(time_pair, args, views, *pair)] = pair[:3]
         for future in concurrent.futures.as_completed(running):
             try:
                 results[running[future]] = future.result()
-            except Failure as error:
+            except (Failure, OSError) as error:
                 failures.append(str(error))
 
-    # Report the timing of each mode and corner
-    rows = []
-    for level in LEVELS:
-        for mode in MODES:
-            figures = results.get((level, mode))
-            if figures is None:
-                continue
-            for corner, _ in CORNERS:
-                rows.append("%-13s %-6s %-13s %9.3f %9.3f" % (level, mode, corner, figures[(corner, "setup")],
-                                                               figures[(corner, "hold")]))
-    if rows:
-        header = "%-13s %-6s %-13s %9s %9s" % ("level", "mode", "corner", "setup ns", "hold ns")
-        with open(os.path.join(args.out, "summary.txt"), "w") as handle:
-            handle.write("\n".join([header] + rows) + "\n")
-        print("check_views: worst slack from the hand-off views, reported and not judged")
-        for row in [header] + rows:
+    # Compare the netlist's timing with sign-off's
+    signoff = {}
+    with open(SIGNOFF) as handle:
+        for row in csv.DictReader(handle):
+            signoff[(row["level"], row["mode"], row["corner"])] = (float(row["setup_ns"]), float(row["hold_ns"]))
+    header = "%-13s %-6s %-13s %9s %9s %9s %9s %7s" % ("level", "mode", "corner", "setup", "sign-off", "hold",
+                                                      "sign-off", "bound")
+    rows = [header]
+    for level, mode, corner, _ in pairs:
+        if (level, mode, corner) not in results:
+            continue
+        figures = results[(level, mode, corner)][0]["figures"]
+        setup, hold = signoff[(level, mode, corner)]
+        bound = SIGNOFF_SHARE * PERIODS[mode]
+        verdict = ""
+        for check, wanted in (("setup", setup), ("hold", hold)):
+            if abs(figures[check] - wanted) > bound:
+                verdict = "  MISS"
+                failures.append("%s %s %s %s %.3f ns against sign-off's %.3f" % (level, mode, corner, check,
+                                                                                figures[check], wanted))
+        rows.append("%-13s %-6s %-13s %9.3f %9.3f %9.3f %9.3f %7.3f%s" % (level, mode, corner, figures["setup"], setup,
+                                                                          figures["hold"], hold, bound, verdict))
+    if len(rows) > 1:
+        with open(os.path.join(args.out, "signoff.txt"), "w") as handle:
+            handle.write("\n".join(rows) + "\n")
+        print("check_views: worst slack from the views against release 1.0's sign-off, in ns")
+        for row in rows:
             print("check_views:   %s" % row)
-    for failure in failures:
+
+    # Compare each model with its netlist, port by port
+    report = ["%-13s %-6s %-13s %-26s %-5s %9s %9s %9s" % ("level", "mode", "corner", "port", "check", "netlist",
+                                                          "model", "model-net")]
+    largest = {}
+    for level, mode, corner, _ in pairs:
+        if (level, mode, corner) not in results:
+            continue
+        design, model, dropped = results[(level, mode, corner)]
+        print("check_views: %s %s %s harness: netlist setup %.3f hold %.3f, model setup %.3f hold %.3f, "
+              "%d constraint lines on inner objects dropped" % (level, mode, corner, design["figures"]["setup"],
+                                                               design["figures"]["hold"], model["figures"]["setup"],
+                                                               model["figures"]["hold"], dropped), flush=True)
+        misses, worst = compare_ports(level, mode, corner, design, model, report)
+        failures += ["model differs from netlist by more than %.0f ps: %s" % (PORT_BOUND * 1000, miss) for miss in misses]
+        if abs(worst[0]) >= abs(largest.get(level, (0.0, ""))[0]):
+            largest[level] = worst
+    with open(os.path.join(args.out, "ports.txt"), "w") as handle:
+        handle.write("\n".join(report) + "\n")
+    for level, (difference, where) in sorted(largest.items()):
+        print("check_views: %s largest model difference within the bound %+.4f ns (%s)" % (level, difference, where))
+    print("check_views: port by port comparison in %s" % os.path.join(args.out, "ports.txt"))
+
+    for failure in failures[:60]:
         print("check_views: FAIL %s" % failure)
+    if len(failures) > 60:
+        print("check_views: FAIL and %d more" % (len(failures) - 60))
     print("check_views: %s" % ("FAIL" if failures else "PASS"))
     return 1 if failures else 0
 

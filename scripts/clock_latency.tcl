@@ -1,45 +1,42 @@
-# Clock latency of a finished level at one corner
+# Clock latency of a finished level
 
-# Report the clock latency of the final layout as the level's timing model
-# sees it: the same constraints without drivers and no source latency, one
-# corner in a session (CORNERS names it). The report gives the earliest and
-# the latest sink, with and without the latency inside the engines' views,
-# so that you can compare it with the model's clock tree paths.
+# Report the clock latency of the final layout as the level's timing models
+# see it: the mode's constraints with the clock driver's slew but not its
+# delay, no source latency, and the hand-off parasitics of one corner. The
+# corner is taken from CORNERS, since the top's SDC sets a variable named
+# corner. The report gives the earliest and the latest sink, with and
+# without the latency inside the engines' views, so that you can compare it
+# with the models' clock tree paths.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(QRD_ROOT)/scripts/latency.tcl
+set design $::env(DESIGN_NAME)
+set mode $::env(SIGNOFF_MODE)
+set view $::env(CORNERS)
+
 read_db $::env(RESULTS_DIR)/6_final.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
 set ::env(QRD_NO_DRIVERS) 1
 set ::clock_tree_built 1
 read_sdc $::env(QRD_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef $::env(RESULTS_DIR)/6_final.spef
 set_clock_latency -source 0 [all_clocks]
 
-set corner $::env(CORNERS)
+# Set the clock's slew to what its driver gives, as for the models
+set handle [open $::env(QRD_SLEWS)/${design}_$view.slews]
+foreach line [split [string trim [read $handle]] "\n"] {
+  lassign $line name rise fall
+  if {$name ne "clk"} continue
+  set_input_transition -rise $rise [get_ports clk]
+  set_input_transition -fall $fall [get_ports clk]
+}
+close $handle
+read_spef $::env(QRD_HANDOFF_OUT)/${design}_$view.spef
+
+# Report both edges with and without the engines' latency
 foreach internal {0 1} {
-  set flags [expr {$internal ? "-include_internal_latency" : ""}]
-  # The body runs in the helper's own scope, so it is passed as a list
-  sta::with_output_to_variable text [list report_clock_latency -clock clk {*}$flags]
-  set lines [split $text "\n"]
-  set found 0
-  for {set index 0} {$index < [llength $lines]} {incr index} {
-    if {![regexp {^(rise|fall) -> } [lindex $lines $index] -> edge]} continue
-    set sinks {}
-    set total {}
-    for {set next [expr {$index + 1}]} {$next < [llength $lines]} {incr next} {
-      set line [lindex $lines $next]
-      # The minimum stands in the first column, the maximum in the second
-      if {[regexp {^( *)([-\d.]+)\s+network latency (\S+)} $line -> indent value pin]} {
-        lappend sinks "[expr {[string length $indent] < 6 ? "min" : "max"}] $value $pin"
-      } elseif {[regexp {^\s*([-\d.]+)\s+([-\d.]+) latency$} $line -> low high]} {
-        set total [list $low $high]
-        break
-      }
-    }
-    if {![llength $total]} { error "clock_latency: no latency after the $edge edge at $corner" }
-    puts [format "latency: %-4s %-5s internal %d  min %6.3f  max %6.3f ns  sinks %s" $corner $edge $internal \
-      {*}$total [join $sinks ", "]]
-    incr found
+  foreach edge [clock_latency_edges clk $internal] {
+    lassign $edge name low high sinks
+    puts [format "latency: %-5s %-4s %-4s internal %d  min %6.3f  max %6.3f ns  sinks %s" $mode $view $name \
+      $internal $low $high $sinks]
   }
-  if {$found != 2} { error "clock_latency: $found of 2 clock edges reported at $corner" }
 }

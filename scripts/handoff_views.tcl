@@ -7,10 +7,10 @@ set mode $::env(SIGNOFF_MODE)
 set out $::env(QRD_HANDOFF_OUT)
 file mkdir $out
 
-# Load the final layout and its parasitics
+# Load the final layout and the slow corner's parasitics
 read_db $::env(RESULTS_DIR)/6_final.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef $::env(RESULTS_DIR)/6_final.spef
+read_spef $out/${design}_slow.spef
 
 # Write both netlists
 # The plain netlist leaves out only the cells without a signal pin (fill and
@@ -32,6 +32,8 @@ if {[info exists ::env(QRD_HANDOFF_NETLISTS)]} {
   write_verilog -remove_cells $bare $out/$design.v
   write_verilog -include_pwr_gnd -remove_cells $fill $out/$design.pg.v
   puts "handoff: wrote $design.v without [llength $bare] masters and $design.pg.v without [llength $fill]"
+  write_abstract_lef -bloat_occupied_layers $out/$design.lef
+  puts "handoff: wrote $design.lef"
 }
 
 # Write the constraints of the mode
