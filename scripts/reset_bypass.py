@@ -284,9 +284,13 @@ def main():
                       flush=True)
             else:
                 kept, beats, all_beats, weights, all_weights = write_top_case(folder, arguments.case, arguments.contexts)
-                print("reset: top case is %s with contexts %s, %d of %d beats and %d of %d weight beats"
-                      % (arguments.case, ", ".join(str(context) for context in kept), beats, all_beats, weights,
-                         all_weights), flush=True)
+                if beats == all_beats:
+                    print("reset: top case is all of %s, %d beats and %d weight beats" % (arguments.case, beats, weights),
+                          flush=True)
+                else:
+                    print("reset: top case is %s cut to contexts %s, %d of %d beats and %d of %d weight beats"
+                          % (arguments.case, ", ".join(str(context) for context in kept), beats, all_beats, weights,
+                             all_weights), flush=True)
         except (NetlistError, KeyError, ValueError, OSError) as error:
             print("reset: %s FAIL, %s" % (level, error))
             problems.append("%s: %s" % (level, error))
