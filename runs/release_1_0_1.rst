@@ -172,12 +172,13 @@ minutes against 24.0.
 State of the run
 ================
 
-At its session's end, about 5 h 45 min after its start, the run was stopped
-in the top's hand-off stage, after its finish stage. Every stage before has its
+At its session's end, about 5 h 45 min after its start, the run was stopped in
+the top's hand-off stage, after its finish stage. Every stage before has its
 content stamp in the run's build folder. Still to be run on ``cf7775d``:
 
-* the rest of ``make signoff``: the top's hand-off views, its sign-off, flat timing, the scan shift and gate-level reset runs
-  of both final netlists, the four-state run and the bank latency run;
+* the rest of ``make signoff``: the top's hand-off views, its sign-off, flat
+  timing, the scan shift and gate-level reset runs of both final netlists,
+  the four-state run and the bank latency run;
 * ``make check-views`` on both levels;
 * ``signoff run signoff/grinnell_qrd.toml --release``;
 * release 1.0's views of the top under the new checks, and the cause of
