@@ -30,4 +30,5 @@ clean_run_1_top,grinnell_qrd,signoff,1.101,0.0,0.050,0,0,299012,3a0316f,"make si
 release_1_engine,qrd_engine,signoff,0.550,0.0,0.049,0,0,363908,c0bb84a,"release 1.0: make signoff from an empty build; SIGNOFF PASS, --record and --release PASS; route 44.7 min; ECO 22.2 min, 574 slews to 0"
 release_1_top,grinnell_qrd,signoff,1.101,0.0,0.050,0,0,299012,c0bb84a,"release 1.0: make signoff from an empty build; SIGNOFF PASS, --record PASS, --release PASS; IR 0.442%; route 66.1 min; ECO 24.0 min, 71 slews and 26 antenna nets to 0; 3 h 58 min in all"
 views_1_engine,qrd_engine,signoff,0.550,0.0,0.049,0,0,363908,6db98be,"make signoff from an empty build, stopped in the top's placement for time; engine SIGNOFF PASS with record PASS; route 82 min; ECO 574 slews to 0 as in release 1.0; hand-off views by mode and corner passed make check-views (model against netlist within 1.9 ps)"
-release_101_engine,qrd_engine,signoff,0.550,0.0,0.049,0,0,363908,cf7775d,"release 1.0.1 run: make signoff from an empty build; engine SIGNOFF PASS, record PASS, --release PASS, every figure as in release 1.0; route 72.9 min; ECO 41.4 min, 574 slews to 0; views passed check_views.py (model within 1.9 ps); run stopped in the top's stages for time"
+release_101_engine,qrd_engine,signoff,0.550,0.0,0.049,0,0,363908,cf7775d,"release 1.0.1 run: make signoff from an empty build, resumed once in the same build after a session's end; SIGNOFF PASS, record PASS, --release PASS, every figure as in release 1.0; route 72.9 min; ECO 41.4 min, 574 slews to 0; make check-views PASS, model within 1.9 ps"
+release_101_top,grinnell_qrd,signoff,1.101,0.0,0.050,0,0,299012,cf7775d,"release 1.0.1 run: make signoff from an empty build, resumed once in the same build after a session's end; SIGNOFF PASS, record PASS, --release PASS, every figure as in release 1.0; route 108.2 min; ECO 41.7 min; make check-views PASS, views within 168 ps of sign-off, model within 14.3 ps but m_axis_wgt_tlast hold (85 ps, cause named); about 7 h 20 min in two parts"
