@@ -173,7 +173,7 @@ levels.
 grinnell_qrd
 ============
 
-The top's stages gave release 1.0's intermediate results so far. Its
+The top's stages gave release 1.0's intermediate results. Its
 detailed route ended after four rounds, three of them after antenna repair
 (996, 122 and 41 antenna violations found by global routing), in 108.2
 minutes against 66.1. Its ECO found the routed layout as in release 1.0:
@@ -333,9 +333,10 @@ The four-state run (``make -f verify.mk fourstate``, on the RTL as Yosys
 elaborates it) found no X on a control output after reset
 (``FOURSTATE PASS``), and the bank latency run (``make -f verify.mk
 latency``) found every read of all 20 bank and port pairs 6 cycles from
-request to response register in the ``solve_storm`` case. ``make signoff`` then ended with ``signoff: every
-level and check passed`` (exit status 0) after 1 h 35 min in the resumed
-part (``/usr/bin/time``: 1:35:02, peak resident memory 7.4 GB).
+request to response register in the ``solve_storm`` case. ``make signoff``
+then ended with ``signoff: every level and check passed`` (exit status 0)
+after 1 h 35 min in the resumed part (``/usr/bin/time``: 1:35:02, peak
+resident memory 7.4 GB).
 
 Hand-off views
 ==============
@@ -420,8 +421,8 @@ Model against netlist, port by port (setup and hold at every port but
 ``clk``, in both modes at three corners): the engine's 2,862 comparisons lie
 within 1.9 ps (``disp_context[2]`` setup at ss). Of the top's 1,623, all
 lie within 14.3 ps (``scan_in[11]`` hold at ss in shift) but the hold of
-``m_axis_wgt_tlast`` at each corner, 85, 52 and 33 ps better in the model at
-ss, tt and ff. The check names the cause for those six: the model has one
+``m_axis_wgt_tlast`` in both modes at each corner, 85, 52 and 33 ps better
+in the model at ss, tt and ff. The check names the cause for those six: the model has one
 delay arc to an output, from its slowest path, and the paths to
 ``m_axis_wgt_tlast`` spread by 134, 74 and 50 ps. ``scan_out``, which had
 come within 0.3 ps of the bound on a stand-in of the top before its route
@@ -480,7 +481,9 @@ Causes of the differences in release 1.0's own check
 
 Release 1.0's ``make check-views`` gave the engine's functional setup at ss
 as +0.986 ns, against sign-off's +0.550 ns, and the top's hold at ff as
-+0.030 ns, against sign-off's +0.050 ns. Both come from the parasitics.
++0.030 ns, against sign-off's +0.050 ns, and ``check_views.py --names 1.0``
+above gives the same two figures on this run's databases. Both come from the
+parasitics.
 Release 1.0 delivered the flow's final extraction, made with the platform's
 own rules (``rcx_patterns.rules``) and no contact resistance, for every
 corner, while sign-off extracts each corner with the PDK's rules for it and
