@@ -11,7 +11,9 @@ module qrd_engine_product #(
   parameter bit EXTRA_SIGNED = 1'b0,
   parameter int WIDTH = 32,
   parameter logic [WIDTH-1:0] OFFSET = '0,
-  parameter int OUTPUTS = 2
+  parameter int OUTPUTS = 2,
+  parameter int KEEP_FROM = 0,
+  parameter logic [WIDTH-1:0] CORRECTION = '0
 ) (
   input  logic [PRODUCTS-1:0][MULTIPLICAND_BITS-1:0]                 multiplicand,
   input  logic [PRODUCTS-1:0][MULTIPLIER_BITS-1:0]                   multiplier,
@@ -39,7 +41,8 @@ module qrd_engine_product #(
     return total;
   endfunction
 
-  localparam logic [WIDTH-1:0] CONSTANT = sign_correction();
+  localparam logic [WIDTH-1:0] KEEP_MASK = ~((WIDTH'(1) << KEEP_FROM) - WIDTH'(1));
+  localparam logic [WIDTH-1:0] CONSTANT = KEEP_FROM > 0 ? (sign_correction() & KEEP_MASK) + (CORRECTION & KEEP_MASK) : sign_correction();
   localparam logic [WIDTH-1:0] LAST_ONE = WIDTH'(1) << (2 * DIGITS - 2);
 
   function automatic int rows_after(input int layers);
@@ -63,6 +66,7 @@ module qrd_engine_product #(
   localparam int LAYERS = layer_count();
 
   logic [INPUTS-1:0][WIDTH-1:0] booth_rows;
+  logic [INPUTS-1:0][WIDTH-1:0] kept_rows;
   logic [PRODUCTS-1:0][DIGITS-1:0] negative;
 
   // Radix-4 Booth rows of each product
@@ -120,6 +124,16 @@ module qrd_engine_product #(
     end
   end
 
+  // A truncated product drops every bit below column KEEP_FROM, and its
+  // constant row carries the mean of the dropped bits instead
+  if (KEEP_FROM > 0) begin : g_truncated
+    for (genvar index = 0; index < INPUTS; index++) begin : g_keep
+      assign kept_rows[index] = booth_rows[index] & KEEP_MASK;
+    end
+  end else begin : g_exact
+    assign kept_rows = booth_rows;
+  end
+
   // Carry-save tree of 3:2 layers
   for (genvar layer = 0; layer <= LAYERS; layer++) begin : g_level
     localparam int COUNT = rows_after(layer);
@@ -127,7 +141,7 @@ module qrd_engine_product #(
 
     if (layer == 0) begin : g_input
       for (genvar index = 0; index < COUNT; index++) begin : g_row
-        assign level[index] = booth_rows[index];
+        assign level[index] = kept_rows[index];
       end
     end else begin : g_reduce
       localparam int PREVIOUS = rows_after(layer - 1);

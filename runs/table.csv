@@ -32,3 +32,6 @@ release_1_top,grinnell_qrd,signoff,1.101,0.0,0.050,0,0,299012,c0bb84a,"release 1
 views_1_engine,qrd_engine,signoff,0.550,0.0,0.049,0,0,363908,6db98be,"make signoff from an empty build, stopped in the top's placement for time; engine SIGNOFF PASS with record PASS; route 82 min; ECO 574 slews to 0 as in release 1.0; hand-off views by mode and corner passed make check-views (model against netlist within 1.9 ps)"
 release_101_engine,qrd_engine,signoff,0.550,0.0,0.049,0,0,363908,cf7775d,"release 1.0.1 run: make signoff from an empty build, resumed once in the same build after a session's end; SIGNOFF PASS, record PASS, --release PASS, every figure as in release 1.0; route 72.9 min; ECO 41.4 min, 574 slews to 0; make check-views PASS, model within 1.9 ps"
 release_101_top,grinnell_qrd,signoff,1.101,0.0,0.050,0,0,299012,cf7775d,"release 1.0.1 run: make signoff from an empty build, resumed once in the same build after a session's end; SIGNOFF PASS, record PASS, --release PASS, every figure as in release 1.0; route 108.2 min; ECO 41.7 min; make check-views PASS, views within 168 ps of sign-off, model within 14.3 ps but m_axis_wgt_tlast hold (85 ps, cause named); about 7 h 20 min in two parts"
+gate_engine,qrd_engine,synth,,,,,,283363,cf7775d,"area gate: released engine RTL through flow/synth.tcl; 38,957 cells as the flow; slack u_boundary +5.311 u_internal +5.415 with no wires"
+gate_engine_adders,qrd_engine,synth,0.671,0.0,,,,259697,cf7775d,"area gate: adder map with the update product's final add held; 26,043 cells; slack u_internal +2.388 with no wires"
+gate_engine_full_adders,qrd_engine,synth,1.433,0.0,,,,255988,cf7775d,"area gate: full adders only (extract_fa -fa), update add held; 27,286 cells; slack u_boundary +1.910 with no wires"
