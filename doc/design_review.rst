@@ -173,3 +173,72 @@ Second review
        context. The combiner drops an unfinished packet when it sees
        index 0.
      - bench ``test=reset_beats``
+
+Review of the area recovery
+===========================
+
+Release 1.1 takes area out of the engine with adder cells and truncated
+products. Its plan was reviewed in the same way and gave A1 to A5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - For a d word the update pair forms g x_i with the addend
+       1 << (24 - lz), and the boundary cell shifts the sum by 25 - lz to
+       give s. Truncated at c = 10, the pair gives a wrong s_r in 29% of the
+       unsaturated cases at lz = 13 and 94% at lz = 17 (g = 463,923 and
+       x_r = -65 give -117,813 in place of -117,793).
+     - serious
+     - The update pair stays exact. Synthesis holds its final add out of
+       the adder map, so that ABC maps the prefix adder from register to
+       register.
+     - boundary and internal cell unit benches on the model's operands;
+       engine sign-off setup
+   * - A2
+     - Truncated at c = 20 with a correction of 4 x 2^20, t is -1 for about
+       1% of delta when pr = 0. With one antenna muted, d of its row stops
+       at 15 and then steps down to 0, delta of the next row becomes 0, the
+       rows below stop adapting, and the next t = -1 wraps d to 2^32 - 1.
+     - serious
+     - t keeps c = 19 and a correction of 5 x 2^19. Its error stays below
+       half a unit, so t is never negative and d never falls below 1. The
+       specification states both.
+     - ``python3 model/qrd_model.py muted`` (4,000 updates at k = 4 and
+       k = 7); its operands in the boundary cell's unit bench; the
+       ``corners`` case
+   * - A3
+     - With R = 0, the Booth rows of a zero multiplicand leave 2^c in the
+       dropped columns for each negative digit, so the rotation's error is
+       C - 2^c N and not 0. At c = 10, x_i = (-1366, 0) passes as
+       (-1365, 0), and every x' of the first update after an init is hit.
+     - serious
+     - The rotation pair stays exact. At c = 5 and above it moved the
+       weights beyond the truncation budget.
+     - internal cell unit bench with R = 0; bench cases with an init and
+       then updates (``corners``, ``workload``)
+   * - A4
+     - The float64 error at k = 4 is 47.8 LSB against 48, from one context
+       whose s saturates, so a quarter LSB of truncation noise decides the
+       acceptance.
+     - serious
+     - Truncation has its own budget against the model with exact products
+       on the same inputs: at most 16 LSB, and a mean difference within
+       0.4 LSB. The float64 bound stays.
+     - ``python3 model/qrd_model.py truncation`` and ``accuracy`` on the
+       workload
+   * - A5
+     - The Newton step is one array, sd 2^26 - mq sd^2 rounded at 17, with
+       sd^2 from a table. There is no separate e or sd e, and splitting them
+       costs a cycle that the boundary cell does not have.
+     - serious
+     - The array is truncated at c = 13 with its bound derived on the array
+       itself (0.25 of an LSB of r).
+     - reciprocal over all 2^15 mantissas in the model's self-test; the
+       boundary cell unit bench

@@ -83,15 +83,14 @@ Integer operators
 All arithmetic below is on integers of the encodings above. ``rnd(v, n)`` is
 ``(v + 2^(n-1)) >> n`` with an arithmetic shift, so halves round up.
 ``sat(v, w)`` clamps v to the signed w-bit range. ``shr(v, n)`` is ``rnd(v, n)``
-for n > 0, v for n = 0 and ``v << -n`` for n < 0. Products are exact, and every
-intermediate value is held wide enough to be exact until the named rounding.
+for n > 0, v for n = 0 and ``v << -n`` for n < 0. Products are exact unless
+named truncated, and every intermediate value is held wide enough to be exact
+until the named rounding.
 A complex product (a_r + j a_q)(b_r + j b_q) is computed as the two exact sums
 ``a_r b_r - a_q b_q`` and ``a_r b_q + a_q b_r``, each rounded once.
 
-No truncated or composed multiplier is used. Every product is exact before its
-single rounding, so the error bounds of "Scalable Construction of Approximate
-Multipliers With Formally Guaranteed Worst Case Error" (Sections II and III)
-are not needed.
+Four products of the boundary cell are truncated, as described under
+Truncated products. Every other product is exact before its single rounding.
 
 Boundary cell (row i)
 ---------------------
@@ -104,7 +103,7 @@ vector and k from the job. The seed table holds
 
    p   = xr*xr + xq*xq                      # 32 bits, fraction 26
    pr  = rnd(p, 4)                          # fraction 22
-   t   = rnd(delta * pr, 23)                # fraction 22
+   t   = rnd(T(pr, delta), 23)              # fraction 22
    ld  = d - (d >> k)                       # lambda d, lambda = 1 - 2^-k
    dn  = min(ld + t, 2^32 - 1)              # d_i', written back
    de  = max(dn, 1)
@@ -112,16 +111,84 @@ vector and k from the job. The seed table holds
    m   = (de << lz) mod 2^32                # bit 31 set
    sd  = SEED[(m >> 24) mod 128]
    mq  = m >> 16
-   e   = 2^26 - mq * sd
-   r   = rnd(sd * e, 17)                    # 1/m, fraction 18
-   g   = rnd(delta * r, 23)                 # delta / m, fraction 18
+   r   = rnd(N(sd, mq), 17)                 # sd (2^26 - mq sd), 1/m, fraction 18
+   g   = rnd(G(delta, r), 23)               # delta / m, fraction 18
    s_r = sat(shr( g * xr, 25 - lz), 18)     # s = delta conj(x_i) / d_i'
    s_q = sat(shr(-g * xq, 25 - lz), 18)
    lq  = (ld << lz) >> 16                   # 16 bits
-   delta_next = min(rnd(g * lq, 10), 2^23)  # delta lambda d_i / d_i'
+   delta_next = min(rnd(S(g, lq), 10), 2^23)  # delta lambda d_i / d_i'
 
 The reciprocal error after the Newton step is below 2^-15 of 1/m, against
 2^-8 for the seed alone.
+
+T, N, G and S stand for the values that the truncated arrays of the table in
+Truncated products form: the product less its dropped bits, plus its
+correction (for N, ``sd 2^26 - mq sd^2`` in the same way). Their error keeps t
+at zero or above, so d never falls below 1 once it is 1
+or more: ``ld >= 1`` for every ``d >= 1``, and an init writes 2^18. The
+``max(dn, 1)`` above is therefore never taken.
+
+Truncated products
+------------------
+
+A truncated product is formed by the same radix-4 Booth array as an exact one
+(rows not sign-extended, each sign bit inverted and the sum of the sign
+weights in a constant row), with every partial-product bit below column c
+dropped, the +1 of a negative digit and the constant row's own low bits
+included. The constant row carries instead the correction C, the mean of
+the dropped bits for uniformly distributed operand bits (operand bits that
+the engine pads with zeros stay zero), rounded to column c. Bits below c
+never reach the adder, so C has none there.
+
+The worst-case error (WCE) is defined as in "Scalable Construction of
+Approximate Multipliers With Formally Guaranteed Worst Case Error",
+Section II, equation (1), the largest difference from the exact value over
+all operands. For an array that drops every cell below a column, Section III
+gives it as the sum, over the dropped columns, of the column's weight times
+its count of partial-product bits (equation (4) with h = 0 and v = c). In a
+Booth array, column j below c holds n_j bits: one of each row that spans it
+and the +1 of each digit whose row starts there. The dropped value D then lies
+between the constant row's low bits L and ``L + sum of n_j 2^j``, so
+
+::
+
+   WCE = max(C - L, L + sum over j < c of n_j 2^j - C)
+
+Each truncated array holds one product, so the composition of Section IV,
+equation (5), is not needed.
+
+.. table:: Truncated products
+
+   ======= ==================== ========= ==== ========= =========== ==========
+   Array   Product, operands    Rounded   c    C         WCE (units  Mean error
+           (bits in use)        at                       of result)  (units)
+   ======= ==================== ========= ==== ========= =========== ==========
+   T       pr (28) x delta (24) 23        19   5 x 2^19  0.3125      +0.0078
+   N       sd 2^26 - mq sd^2,   17        13   4 x 2^13  0.25        +0.0234
+           sd^2 (20) x mq (16)
+   G       delta (24) x r (19)  23        19   5 x 2^19  0.3125      +0.0312
+   S       g (19) x lq (16)     10        6    2^6       0.125       -0.0237
+   ======= ==================== ========= ==== ========= =========== ==========
+
+A unit is one LSB of the rounded result, and the mean error is C less the mean
+of the dropped bits. Every WCE lies below half a unit, so a truncated result
+differs from the exact one by at most one LSB, and only where the exact value
+lies within the WCE of a rounding boundary. For T this means that t is never
+negative: the exact t is at least zero, and the array can take at most 0.3125
+of the 0.5 that the rounding adds. For N, the reciprocal over every one of the
+2^15 mantissas differs from the exact Newton step in 2,241 of them, by one
+LSB, and its largest relative error stays 1.94 x 10^-5 (0.64 x 2^-15). G's
+error reaches s and delta_next as one LSB of g at most, which is the size of
+g's own rounding.
+
+The column counts n_j, from column 0 up, are 2, 1, 3, 2, 4, 3, ... (one more
+every second column) for every array here, and L is zero. The other products
+stay exact: the rotation pair m, because its x' feeds every later row, so that
+at c = 5 and above it moved the weights beyond the truncation budget
+(Accuracy), and at c = 3 it would save only 0.5% of the engine; the
+update pair u, because the same array forms g x_i for d words with a rounding
+column that moves with lz; and the power p and the back-substitution
+products, which are small.
 
 Internal cell (row i, column j > i)
 -----------------------------------
@@ -186,14 +253,34 @@ tests/cases/workload.snap.hex``.
 
 .. table:: Largest weight error on the sustained workload
 
-   ===== ====== =========== ====================
-   k     Solves Error (LSB) Error / weight norm
-   ===== ====== =========== ====================
-   4     20     47.8        0.55%
-   5     20     15.0        0.25%
-   6     20     11.3        0.31%
-   7     20     15.7        0.27%
-   ===== ====== =========== ====================
+   ===== ====== ================= ================= ============ ================
+   k     Solves Release 1.0.1,    Release 1.1       Difference   Mean difference
+                exact products    (LSB, of norm)    from exact   I, Q (LSB)
+                (LSB, of norm)                      (LSB)
+   ===== ====== ================= ================= ============ ================
+   4     20     47.8, 0.55%       45.5, 0.52%       12           -0.11, +0.01
+   5     20     15.0, 0.25%       17.0, 0.31%       8            +0.04, +0.14
+   6     20     11.3, 0.31%       10.6, 0.25%       6            -0.07, -0.26
+   7     20     15.7, 0.27%       17.8, 0.27%       8            -0.04, +0.08
+   ===== ====== ================= ================= ============ ================
+
+The truncated products have a budget of their own, measured against the same
+model with exact products on the same inputs (``python3 model/qrd_model.py
+truncation tests/cases/workload.snap.hex``). For every k, no weight may
+differ by more than 16 LSB, and the mean difference of the I parts, and of the
+Q parts, over all solves must lie within 0.4 LSB of zero. The bound against
+float64 cannot judge truncation alone, because the workload's worst context
+answers any change of rounding: rounding the rotation's ties the other way
+(``x_j 2^13 - m + 4096``) moves its weights by up to 12 LSB and their mean by
+up to 0.28 LSB, and the float64 figure at k = 4 from 47.8 to 45.0 LSB. The
+budget allows a third more than that. The last two columns above are within
+it. A product that breaks it keeps more columns.
+
+A muted antenna (``python3 model/qrd_model.py muted``) runs one context for
+4,000 updates with x_3 at zero, at k = 4 and at k = 7. d_3 settles at 15 and
+at 127 and never falls lower, the row below receives a delta of at least
+2.0 x 10^6 (0.24), and every one of the last 100 updates changes the R
+words of rows 4 to 7.
 
 Engine
 ======
