@@ -5,12 +5,14 @@ import argparse
 import collections
 import os
 import sys
+from dataclasses import replace
 
 import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import qrd_model as qm
+from qrd_array import booth_rows
 
 CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 
@@ -107,6 +109,19 @@ def engine_ops():
         else:
             add_internal(*inputs)
 
+    # Boundary ops of a muted antenna, once its d has settled
+    print("engine ops: muted antenna")
+    for k in (4, 7):
+        words = qm.init_words()
+        trace = []
+        for update in range(400):
+            samples = qm.channel_snapshot(generator, channel, 0.5, 0.05, 0.5)
+            samples[3] = (0, 0)
+            qm.update_words(words, samples, k, trace if update >= 390 else None)
+        for kind, inputs, _ in trace:
+            if kind == "boundary":
+                add_boundary(*inputs)
+
     # Boundary corners
     print("engine ops: boundary corners")
     full_scale = [(-32768, -32768), (32767, 32767), (-32768, 32767), (32767, -32768), (0, 0), (1, -1)]
@@ -150,7 +165,7 @@ def engine_ops():
                 if value % (1 << shift) == 1 << (shift - 1) and abs(value >> shift) < 1 << 16:
                     found.append("s plus" if value > 0 else "s minus")
         ld = d - (d >> k)
-        if g * ((ld << lz) >> 16) % 1024 == 512:
+        if qm.product("delta_next", g, (ld << lz) >> 16) % 1024 == 512:
             found.append("delta")
         if found and all(halves[name] < 24 for name in found):
             halves.update(found)
@@ -178,6 +193,11 @@ def engine_ops():
             for s_value in values18:
                 add_internal((value, other), (value, qm.sat(-other, 16)), (other, value), (s_value, qm.sat(-s_value, 18)))
                 add_internal((other, other), (value, value), (qm.sat(-value, 16), other), (s_value, s_value))
+
+    # R = 0, as in every word after an init
+    for _ in range(64):
+        add_internal((0, 0), random_x(32768), random_x(32768),
+                     tuple(int(v) for v in generator.integers(-(1 << 17), 1 << 17, 2)))
 
     # Exact halves in x' and R', both signs
     for r_value in (4096, -4096, 12288, -12288):
@@ -208,36 +228,11 @@ def engine_ops():
 
 GAIN_WIDTH = 44
 GAIN_ROUNDING = 23
-GAIN_CARRY_BIT = 9
+GAIN_CARRY_BIT = 21
+# The gain array as the RTL builds it, rounding constant included
+GAIN_ARRAY = replace(qm.TRUNCATED["g"], offset=1 << (GAIN_ROUNDING - 1))
 
 exact_boundary_cell = qm.boundary_cell
-
-
-def product_rows(multiplicand, multiplicand_bits, multiplier, multiplier_bits, offset, width):
-    """Radix-4 Booth rows and the constant row of qrd_engine_product, for unsigned inputs."""
-    mask = (1 << width) - 1
-    digits = (multiplier_bits + 1) // 2
-    row_bits = multiplicand_bits + 1
-    window = multiplier << 1
-    rows = []
-    negative = []
-    for digit in range(digits):
-        bits = (window >> (2 * digit)) & 7
-        one = (bits ^ (bits >> 1)) & 1
-        two = ((bits >> 1) ^ (bits >> 2)) & 1 & ~one
-        sign = bits >> 2
-        selected = (multiplicand if one else 0) | (multiplicand << 1 if two else 0)
-        flip = ((1 - sign) << (row_bits - 1)) | (((1 << (row_bits - 1)) - 1) if sign else 0)
-        row = ((selected ^ flip) << (2 * digit)) & mask
-        if digit:
-            row |= negative[-1] << (2 * digit - 2)
-        rows.append(row)
-        negative.append(sign)
-    constant = offset - sum(1 << (2 * digit + row_bits - 1) for digit in range(digits))
-    if negative[-1]:
-        constant += 1 << (2 * digits - 2)
-    rows.append(constant & mask)
-    return rows
 
 
 def carry_save(rows, outputs, width):
@@ -255,9 +250,9 @@ def carry_save(rows, outputs, width):
 
 def gain_adder_inputs(delta, r):
     """The two rows that the boundary cell's gain adder sums into delta r + 2^22."""
-    rows = product_rows(delta, 25, r, 20, 1 << (GAIN_ROUNDING - 1), GAIN_WIDTH)
+    rows = booth_rows(GAIN_ARRAY, [delta], [r])
     rows = carry_save(carry_save(rows, 3, GAIN_WIDTH), 2, GAIN_WIDTH)
-    if sum(rows) % (1 << GAIN_WIDTH) != (delta * r + (1 << (GAIN_ROUNDING - 1))) % (1 << GAIN_WIDTH):
+    if sum(rows) % (1 << GAIN_WIDTH) != (qm.product("g", delta, r) + (1 << (GAIN_ROUNDING - 1))) % (1 << GAIN_WIDTH):
         raise SystemExit(f"gain adder rows do not sum to delta r for delta {delta}, r {r}")
     return rows
 
@@ -276,7 +271,7 @@ def boundary_without_carry(d, delta, x, k, events=None):
         g -= 1
         s = (qm.sat(qm.shr(g * x[0], 25 - lz), 18), qm.sat(qm.shr(-g * x[1], 25 - lz), 18))
         ld = d - (d >> k)
-        delta_next = min(qm.rnd(g * ((ld << lz) >> 16), 10), qm.DELTA_ONE)
+        delta_next = min((qm.product("delta_next", g, (ld << lz) >> 16) + (1 << 9)) >> 10, qm.DELTA_ONE)
     return dn, s, delta_next, lz, r, g
 
 
@@ -722,13 +717,27 @@ def corners():
         value = 2047 if count % 2 == 0 else -2048
         return [(value, value)] * qm.SAMPLES
 
+    # Antenna 3 at zero: d_3 settles at 15 for k = 4 within about 150 updates,
+    # and the rows below keep adapting
+    muted = {20: 4, 21: 7}
+    muted_sources = {context: Source(2012, context) for context in muted}
+
+    def silent(context):
+        samples = muted_sources[context].next()
+        samples[3] = (0, 0)
+        return samples
+
     for context, k in contexts.items():
+        stream.configure(context, k, 1)
+    for context, k in muted.items():
         stream.configure(context, k, 1)
     for frame in range(48):
         for position, context in enumerate(contexts):
             stream.snapshot(context, pattern(context, frame))
             if frame % 8 == position % 8:
                 stream.solve(context)
+        for context in muted:
+            stream.snapshot(context, silent(context))
         for context, k in kicked.items():
             step = frame - context % 3
             if step < 0 or frame >= 24:
@@ -739,6 +748,12 @@ def corners():
                 stream.snapshot(context, steady())
             else:
                 stream.snapshot(context, kick(step // 3))
+                stream.solve(context)
+        stream.end_of_frame()
+    for frame in range(112):
+        for context in muted:
+            stream.snapshot(context, silent(context))
+            if frame % 16 == 15:
                 stream.solve(context)
         stream.end_of_frame()
     for context in contexts:
@@ -841,7 +856,7 @@ def gain_carry():
             r = qm.boundary_cell(qm.D_INIT, delta_1, (4 * x_1[0], 4 * x_1[1]), qm.K_RESET)[4]
 
             # The carry can reach g only if delta r lies just above a half of its rounding
-            low = delta_1 * r % (1 << GAIN_ROUNDING) - (1 << (GAIN_ROUNDING - 1))
+            low = qm.product("g", delta_1, r) % (1 << GAIN_ROUNDING) - (1 << (GAIN_ROUNDING - 1))
             if 0 <= low < 1 << (GAIN_CARRY_BIT + 1) and gain_carry_decides(delta_1, r):
                 rest = [(int(a), int(b)) for a, b in generator.integers(-2048, 2048, (qm.SAMPLES - 2, 2))]
                 hits.append([x_0, x_1] + rest)

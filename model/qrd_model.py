@@ -2,9 +2,14 @@
 # grinnell-qrd reference model
 
 import argparse
+import os
 import sys
+from dataclasses import replace
 
 import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from qrd_array import Array, correction_for, error_bound, truncated_value  # noqa: E402
 
 CONTEXTS = 40
 ROWS = 8
@@ -24,6 +29,39 @@ CODE_SOLVE = 0x03
 CODE_END_OF_FRAME = 0x04
 
 SEED = tuple(((1 << 19) // (257 + 2 * n) + 1) >> 1 for n in range(128))
+
+# Product arrays as the engine builds them. Four drop the columns below
+# keep_from and add a constant for them in place; the rotation pair is exact.
+TRUNCATED = {
+    "rotation_real": Array(16, 16, 34, products=2, negate=1, extra_rows=1, extra_bits=16, extra_shift=13,
+                           extra_signed=True, offset=0x0fff),
+    "rotation_imag": Array(16, 16, 34, products=2, negate=3, extra_rows=1, extra_bits=16, extra_shift=13,
+                           extra_signed=True, offset=0x0fff),
+    "t": Array(29, 25, 57, keep_from=19, correction=5 << 19),
+    "g": Array(25, 20, 44, keep_from=19, correction=5 << 19),
+    "delta_next": Array(20, 17, 36, keep_from=6, correction=1 << 6),
+    "newton": Array(21, 17, 38, negate=1, extra_rows=1, extra_bits=10, extra_shift=26, offset=1 << 16,
+                    keep_from=13, correction=4 << 13),
+}
+EXACT = {name: replace(array, keep_from=0, correction=0) for name, array in TRUNCATED.items()}
+arrays = TRUNCATED
+
+
+def with_columns(name, column):
+    """The array name dropping the columns below column, with the mean of those bits as its correction."""
+    truncated = replace(EXACT[name], keep_from=column)
+    return replace(truncated, correction=correction_for(truncated, OPERAND_BITS[name]) if column else 0)
+
+
+# Bits of the multiplicand and the multiplier in use, where the engine pads an operand with zeros
+OPERAND_BITS = {"rotation_real": (16, 16), "rotation_imag": (16, 16), "t": (28, 24), "g": (24, 19),
+                "delta_next": (19, 16), "newton": (20, 16)}
+
+
+def use_exact_products(exact=True):
+    """Switch the model between the engine's arrays and exact products."""
+    global arrays
+    arrays = EXACT if exact else TRUNCATED
 
 
 # Integer operators
@@ -75,18 +113,22 @@ def sign_extend(value, width):
 
 # Cells
 
+def product(name, multiplicand, multiplier):
+    """A product as its array forms it, before the rounding constant."""
+    return truncated_value(arrays[name], [multiplicand], [multiplier])
+
+
 def reciprocal(m):
     seed = SEED[(m >> 24) & 127]
     mq = m >> 16
-    error = (1 << 26) - mq * seed
-    return rnd(seed * error, 17)
+    return truncated_value(arrays["newton"], [seed * seed], [mq], [seed]) >> 17
 
 
 def boundary_cell(d, delta, x, k, events=None):
     """Return d', s, delta_next and the internal lz, r and g of one row."""
     xr, xq = x
     power = rnd(xr * xr + xq * xq, 4)
-    t = rnd(delta * power, 23)
+    t = (product("t", power, delta) + (1 << 22)) >> 23
     ld = d - (d >> k)
     dn = min(ld + t, D_MAX)
     if events is not None and ld + t > D_MAX:
@@ -95,21 +137,26 @@ def boundary_cell(d, delta, x, k, events=None):
     lz = 32 - de.bit_length()
     m = (de << lz) & D_MAX
     r = reciprocal(m)
-    g = rnd(delta * r, 23)
+    g = (product("g", delta, r) + (1 << 22)) >> 23
     sr = sat_counted(shr(g * xr, 25 - lz), 18, events, "s saturation")
     sq = sat_counted(shr(-g * xq, 25 - lz), 18, events, "s saturation")
     lq = (ld << lz) >> 16
-    delta_next = min(rnd(g * lq, 10), DELTA_ONE)
+    delta_next = min((product("delta_next", g, lq) + (1 << 9)) >> 10, DELTA_ONE)
     return dn, (sr, sq), delta_next, lz, r, g
 
 
 def internal_cell(r_in, x_i, x_j, s, events=None):
     """Return x'_j and R' of one factor entry."""
     rr, rq = r_in
-    mr = x_i[0] * rr - x_i[1] * rq
-    mq = x_i[0] * rq + x_i[1] * rr
-    xr = sat_counted(x_j[0] - rnd(mr, 13), 16, events, "x' saturation")
-    xq = sat_counted(x_j[1] - rnd(mq, 13), 16, events, "x' saturation")
+    # x_j 2^13 - m + 4095, from the rotation arrays
+    if arrays["rotation_real"].keep_from or arrays["rotation_imag"].keep_from:
+        rotated_r = truncated_value(arrays["rotation_real"], [rr, rq], [x_i[0], x_i[1]], [x_j[0]])
+        rotated_q = truncated_value(arrays["rotation_imag"], [rq, rr], [x_i[0], x_i[1]], [x_j[1]])
+    else:
+        rotated_r = (x_j[0] << 13) - (x_i[0] * rr - x_i[1] * rq) + arrays["rotation_real"].offset
+        rotated_q = (x_j[1] << 13) - (x_i[0] * rq + x_i[1] * rr) + arrays["rotation_imag"].offset
+    xr = sat_counted(rotated_r >> 13, 16, events, "x' saturation")
+    xq = sat_counted(rotated_q >> 13, 16, events, "x' saturation")
     ur = s[0] * xr - s[1] * xq
     uq = s[0] * xq + s[1] * xr
     r_out = (sat_counted(rr + rnd(ur, 15), 16, events, "R' saturation"),
@@ -460,6 +507,71 @@ def accuracy(beats, warmup=64):
     return worst
 
 
+def solves(beats, exact):
+    """Every solve of a snapshot stream: context, k, updates since init, weights."""
+    use_exact_products(exact)
+    try:
+        packets, _ = parse_beats(beats)
+        chip = Chip()
+        found = []
+        for packet in packets:
+            weights = chip.apply(packet)
+            if weights is not None:
+                found.append((packet[1], chip.k[packet[1]], chip.updates[packet[1]], weights))
+        return found
+    finally:
+        use_exact_products(False)
+
+
+def truncation(beats):
+    """Compare the engine's arrays with exact products on every solve.
+
+    Returns, per k, the solve count, the largest weight difference in LSBs
+    and the mean difference of the I and Q parts over all weights.
+    """
+    exact = solves(beats, True)
+    truncated = solves(beats, False)
+    figures = {}
+    for (context, k, updates, weights), (_, _, _, reference) in zip(truncated, exact):
+        count, largest, total_r, total_q, parts = figures.get(k, (0, 0, 0, 0, 0))
+        for (wr, wq), (er, eq) in zip(weights, reference):
+            largest = max(largest, abs(wr - er), abs(wq - eq))
+            total_r += wr - er
+            total_q += wq - eq
+            parts += 1
+        figures[k] = (count + 1, largest, total_r, total_q, parts)
+    return {k: (count, largest, total_r / parts, total_q / parts)
+            for k, (count, largest, total_r, total_q, parts) in figures.items()}
+
+
+def muted(k, updates, antenna=3, seed=5):
+    """Run one context with one antenna at zero.
+
+    Returns the smallest d of the muted row, the smallest delta that the row
+    below it receives, and how many of the last 100 updates changed an R
+    word of the rows below the muted one.
+    """
+    generator = np.random.default_rng(seed)
+    channel = random_channel(generator, 2)
+    words = init_words()
+    smallest_d = D_MAX
+    smallest_delta = DELTA_ONE
+    adapting = 0
+    below = [word_address(row, column) for row in range(antenna + 1, ROWS) for column in range(row + 1, SAMPLES)]
+    for update in range(updates):
+        samples = channel_snapshot(generator, channel, 0.25, 0.02, 0.5)
+        samples[antenna] = (0, 0)
+        trace = []
+        before = [words[address] for address in below]
+        update_words(words, samples, k, trace)
+        rows = [entry for entry in trace if entry[0] == "boundary"]
+        smallest_d = min(smallest_d, min(entry[2][0] for entry in rows))
+        smallest_delta = min(smallest_delta, rows[antenna][2][2])
+        if update >= updates - 100 and before != [words[address] for address in below]:
+            adapting += 1
+    return smallest_d, smallest_delta, adapting
+
+
 # Hex files
 
 def read_snap_hex(path):
@@ -501,6 +613,34 @@ def self_test():
         worst = max(worst, abs(reciprocal(m) - exact) / exact)
     print(f"  largest relative error {worst:.3e} (2^{np.log2(worst):.2f})")
     require(worst < 2.0 ** -15, "reciprocal error above 2^-15")
+
+    print("self-test: truncated Newton step against the exact one, every m >> 16")
+    truncated = [reciprocal(mq << 16) for mq in range(1 << 15, 1 << 16)]
+    use_exact_products(True)
+    exact = [reciprocal(mq << 16) for mq in range(1 << 15, 1 << 16)]
+    use_exact_products(False)
+    differing = sum(a != b for a, b in zip(truncated, exact))
+    largest = max(abs(a - b) for a, b in zip(truncated, exact))
+    print(f"  {differing} of {len(exact)} differ, by at most {largest} LSB")
+    require(largest <= 1, "truncated Newton step more than one LSB from the exact one")
+
+    print("self-test: corrections are the means of the dropped bits")
+    for name, array in TRUNCATED.items():
+        require(array == with_columns(name, array.keep_from), f"{name} correction is not the mean")
+
+    print("self-test: truncated products within their bounds")
+    generator = np.random.default_rng(11)
+    for name, array in TRUNCATED.items():
+        if not array.keep_from:
+            continue
+        bound = error_bound(array)
+        for _ in range(2000):
+            a = int(generator.integers(0, 1 << (array.multiplicand_bits - 1)))
+            b = int(generator.integers(0, 1 << (array.multiplier_bits - 1)))
+            extras = [int(generator.integers(0, 1 << array.extra_bits)) for _ in range(array.extra_rows)]
+            error = truncated_value(array, [a], [b], extras) - truncated_value(EXACT[name], [a], [b], extras)
+            require(abs(error) <= bound, f"{name} error {error} beyond its bound {bound}")
+        print(f"  {name}: bound {bound / (1 << array.keep_from):g} x 2^{array.keep_from}")
 
     print("self-test: float64 reference against numpy least squares")
     generator = np.random.default_rng(7)
@@ -547,6 +687,16 @@ def main(argv=None):
     measure = commands.add_parser("accuracy", help="weight error against float64 over a snapshot hex file")
     measure.add_argument("snap", help="NAME.snap.hex file")
     measure.add_argument("--warmup", type=int, default=64, help="updates before a solve is compared (default 64)")
+    measure.add_argument("--exact", action="store_true", help="use exact products in place of the engine's arrays")
+    compare = commands.add_parser("truncation", help="weights of the engine's arrays against exact products")
+    compare.add_argument("snap", help="NAME.snap.hex file")
+    compare.add_argument("--columns", nargs="*", default=[], metavar="ARRAY=C",
+                         help="drop the columns below C in that array instead (0 for exact), "
+                              "with the mean of the dropped bits as its correction")
+    compare.add_argument("--offset", nargs="*", default=[], metavar="ARRAY=V",
+                         help="give that array the rounding constant V instead, to see what a change of tie rule does")
+    silent = commands.add_parser("muted", help="one context with one antenna at zero")
+    silent.add_argument("--updates", type=int, default=4000, help="updates per k (default 4000)")
     args = parser.parse_args(argv)
 
     if args.command == "selftest":
@@ -556,7 +706,34 @@ def main(argv=None):
         for beat in output:
             print(format_weight_line(*beat))
         print(f"{updates} updates, {len(output)} weight beats", file=sys.stderr)
+    elif args.command == "muted":
+        print("k  updates  smallest d  smallest delta below  updates adapting (of last 100)")
+        failed = False
+        for k in (4, 7):
+            smallest_d, smallest_delta, adapting = muted(k, args.updates)
+            print(f"{k}  {args.updates:7d}  {smallest_d:10d}  {smallest_delta:20d}  {adapting:5d}")
+            failed |= smallest_d < 1 or smallest_delta < 1 or adapting == 0
+        if failed:
+            print("muted: FAIL", file=sys.stderr)
+            return 1
+        print("muted: PASS")
+    elif args.command == "truncation":
+        for setting in args.columns:
+            name, column = setting.split("=")
+            TRUNCATED[name] = with_columns(name, int(column))
+        for setting in args.offset:
+            name, value = setting.split("=")
+            TRUNCATED[name] = replace(TRUNCATED[name], offset=int(value, 0))
+        figures = truncation(read_snap_hex(args.snap))
+        worst = accuracy(read_snap_hex(args.snap))
+        print("arrays: " + ", ".join(f"{name} c = {array.keep_from}" for name, array in TRUNCATED.items()
+                                     if array.keep_from))
+        print("k  solves  largest difference (LSB)  mean difference I, Q (LSB)")
+        for k, (count, largest, mean_r, mean_q) in sorted(figures.items()):
+            print(f"{k}  {count:6d}  {largest:24d}  {mean_r:+10.4f} {mean_q:+10.4f}"
+                  f"   against float64 {worst[k][1]:.1f} LSB, {100 * worst[k][2]:.3f}% of the norm")
     elif args.command == "accuracy":
+        use_exact_products(args.exact)
         worst = accuracy(read_snap_hex(args.snap), args.warmup)
         if not worst:
             print("accuracy: no solve after the warm-up", file=sys.stderr)
