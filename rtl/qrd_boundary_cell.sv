@@ -66,7 +66,8 @@ module qrd_boundary_cell (
   end
 
   // Form lambda d + delta pr in carry-save form, subtracting d >> k as its
-  // complement with the +1 at bit 23 in the constant row
+  // complement with the +1 at bit 23 in the constant row. The product drops
+  // its columns below 19, which keeps t at zero or above.
   logic [31:0] d_shifted;
   logic [2:0][56:0] update_tree;
   logic [2:0][56:0] update_q;
@@ -83,7 +84,9 @@ module qrd_boundary_cell (
     .EXTRA_SHIFT      (23),
     .WIDTH            (57),
     .OFFSET           ((57'd1 << 23) | (57'd1 << 22)),
-    .OUTPUTS          (3)
+    .OUTPUTS          (3),
+    .KEEP_FROM        (19),
+    .CORRECTION       (57'd5 << 19)
   ) u_update (
     .multiplicand({1'b0, power_rounded_q}),
     .multiplier  ({1'b0, delta}),
@@ -195,7 +198,9 @@ module qrd_boundary_cell (
     .MULTIPLIER_BITS  (20),
     .WIDTH            (44),
     .OFFSET           (44'd1 << 22),
-    .OUTPUTS          (3)
+    .OUTPUTS          (3),
+    .KEEP_FROM        (19),
+    .CORRECTION       (44'd5 << 19)
   ) u_gain (
     .multiplicand({1'b0, delta_late}),
     .multiplier  ({1'b0, reciprocal}),
@@ -248,7 +253,9 @@ module qrd_boundary_cell (
     .MULTIPLIER_BITS  (17),
     .WIDTH            (36),
     .OFFSET           (36'd1 << 9),
-    .OUTPUTS          (2)
+    .OUTPUTS          (2),
+    .KEEP_FROM        (6),
+    .CORRECTION       (36'd1 << 6)
   ) u_scale (
     .multiplicand({1'b0, gain_value_q}),
     .multiplier  ({1'b0, decayed_top_pipe[8]}),

@@ -54,7 +54,9 @@ module qrd_recip (
     .EXTRA_SHIFT      (26),
     .WIDTH            (38),
     .OFFSET           (38'd1 << 16),
-    .OUTPUTS          (3)
+    .OUTPUTS          (3),
+    .KEEP_FROM        (13),
+    .CORRECTION       (38'd4 << 13)
   ) u_newton (
     .multiplicand({1'b0, square_q}),
     .multiplier  ({1'b0, mantissa_q}),
