@@ -55,13 +55,15 @@ def sources(level, stage):
     files += [os.path.join(ROOT, "constraints", level + ".sdc"), os.path.join(ROOT, "constraints", "sram_derate.tcl")]
     files += glob.glob(os.path.join(ROOT, "build", "views", "*"))
     if stage == "synth":
-        files += design_files(level) + [os.path.join(ROOT, "flow", "synth.mk")]
+        files += design_files(level) + [os.path.join(ROOT, "flow", "synth.mk"), os.path.join(ROOT, "flow", "synth.tcl")]
         files += glob.glob(os.path.join(ROOT, "flow", level, "synth_*"))
     else:
         files += glob.glob(os.path.join(ROOT, "flow", "*.mk"))
         files += glob.glob(os.path.join(ROOT, "flow", level, "*"))
         files += glob.glob(os.path.join(ROOT, "flow", "*.tcl"))
         files += [path for path in glob.glob(os.path.join(ROOT, "flow", "*.py")) if not path.endswith("stage.py")]
+    if level == "qrd_engine" and stage != "synth":
+        files.append(os.path.join(ROOT, "flow", "grinnell_qrd", "outline.py"))
     if level == "grinnell_qrd" and stage != "synth":
         files += glob.glob(os.path.join(work("qrd_engine"), "abstract", "*"))
     if level == "grinnell_qrd" and stage == "finish":

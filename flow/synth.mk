@@ -1,6 +1,8 @@
 # Synthesis settings
 
 export SYNTH_HDL_FRONTEND = slang
+# The flow's steps, with adders that can be held out of the adder map
+export SYNTH_SCRIPT = $(QRD_ROOT)/flow/synth.tcl
 # Flat: kept module edges made ABC map the carry-save trees level by level
 # into slow nand2 chains (runs/top_place_flat.rst)
 export SYNTH_HIERARCHICAL = 0

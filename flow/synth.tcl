@@ -22,34 +22,32 @@ delete t:\$print
 renames -wire
 opt -purge
 
-# Map full and half adders to the kit's cells, outside the held adds. A held
-# add is the logic between two registers (QRD_ADDER_HOLD lists source and
-# destination wires in pairs). ABC cannot see through an adder cell, so it
-# would map the prefix adder behind one for area, as a ripple.
+# Map full and half adders to the kit's cells, except in the held adds.
+# QRD_ADDER_HOLD names the wires of each add by pattern. The add is held with
+# its whole input cone back to the registers and the gates that read those
+# wires, so that ABC maps the register-to-register path in one piece: it
+# cannot see through an adder cell, and would map a prefix adder behind one
+# for area, as a ripple.
 if {[env_var_exists_and_non_empty ADDER_MAP_FILE]} {
-  set pairs 0
-  foreach {source destination} [env_var_or_empty QRD_ADDER_HOLD] {
-    select -set forward w:$source %coe*
-    select -set backward w:$destination %cie*
-    select -set pair @forward @backward %i t:* %i
-    set listed [string trim [tee -q -s result.string select -list @pair]]
+  set held_any 0
+  foreach pattern [env_var_or_empty QRD_ADDER_HOLD] {
+    select -set pattern_held w:$pattern %cie* w:$pattern %co1 %u t:* %i
+    set listed [string trim [tee -q -s result.string select -list @pattern_held]]
     if {$listed eq ""} {
-      error "synth: no logic held between $source and $destination"
+      error "synth: no add matches $pattern"
     }
-    set count [llength [split $listed "\n"]]
-    puts "synth: holding $count cells between $source and $destination"
-    if {$pairs} {
-      select -set held @held @pair %u
+    puts "synth: holding [llength [split $listed "\n"]] cells of $pattern"
+    if {$held_any} {
+      select -set held @held @pattern_held %u
     } else {
-      select -set held @pair
+      select -set held @pattern_held
     }
-    incr pairs
+    set held_any 1
   }
-  set kinds [env_var_or_empty QRD_ADDER_KINDS]
-  if {$pairs} {
-    extract_fa {*}$kinds * @held %d
+  if {$held_any} {
+    extract_fa {*}[env_var_or_empty QRD_ADDER_KINDS] * @held %d
   } else {
-    extract_fa {*}$kinds
+    extract_fa {*}[env_var_or_empty QRD_ADDER_KINDS]
   }
   techmap -map $::env(ADDER_MAP_FILE)
   techmap

@@ -45,7 +45,11 @@ register, as it does today:
    full adders only, update held     27,286   255,988      +1.910       +1.433
    ================================= ======== ============ ============ ============
 
-Slack is in ns, for the registers of each unit. The worst path of the engine
+Slack is in ns, for the registers of each unit. The table comes from the
+gate's commit, ``63fad6e``. ``flow/synth.tcl`` now holds an add by its adder
+instance, with the adder's whole cone back to the registers
+(``runs/engine_adders.rst``). Run again that way, the held case gives 26,007
+cells and 259,775 um2 (8.32% less than released), with the same slacks. The worst path of the engine
 is otherwise an output port at +3.598 ns in every case. The held case takes
 23,666 um2 (8.35%) off the engine. The case with nothing held repeats the
 record of ``runs/engine_adder_map.rst`` (25,096 cells), whose placement failed

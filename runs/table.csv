@@ -35,3 +35,6 @@ release_101_top,grinnell_qrd,signoff,1.101,0.0,0.050,0,0,299012,cf7775d,"release
 gate_engine,qrd_engine,synth,,,,,,283363,cf7775d,"area gate: released engine RTL through flow/synth.tcl; 38,957 cells as the flow; slack u_boundary +5.311 u_internal +5.415 with no wires"
 gate_engine_adders,qrd_engine,synth,0.671,0.0,,,,259697,cf7775d,"area gate: adder map with the update product's final add held; 26,043 cells; slack u_internal +2.388 with no wires"
 gate_engine_full_adders,qrd_engine,synth,1.433,0.0,,,,255988,cf7775d,"area gate: full adders only (extract_fa -fa), update add held; 27,286 cells; slack u_boundary +1.910 with no wires"
+adders_a,qrd_engine,place,-0.635,-1.52,-0.007,,,317567,13b1d31,"scratch run: exact RTL, full and half adder cells, update add held; 5 endpoints at the rotation's final add; 26,001 cells at synthesis"
+adders_b,qrd_engine,place,0.211,0.0,-0.254,,,315976,13b1d31,"scratch run: exact RTL, full adder cells only, update add held; worst path the rotation's final add; 27,310 cells at synthesis"
+adders_c,qrd_engine,place,1.221,0.0,-0.242,,,304735,13b1d31,"scratch run: release 1.1 RTL (four truncated products), full adder cells, every prefix adder held; 26,989 cells and 247,022 um2 at synthesis; flow settings from here"

@@ -10,8 +10,18 @@ export QRD_SDC = $(SDC_FILE)
 # Synthesis: flat, so that the product rows and their trees share constant bits
 export SYNTH_HIERARCHICAL = 0
 
-# Floorplan: the outline comes from the synthesized area
+# Full adder cells in the product trees take 13% off the engine's area. The
+# prefix adders stay out of the map with the trees in front of them, and so
+# do half adders, which otherwise land in the Booth encoders
+# (runs/area_gate.rst, runs/engine_adders.rst).
+export ADDER_MAP_FILE = $(PLATFORM_DIR)/cells_adders_hd.v
+export QRD_ADDER_KINDS = -fa
+export QRD_ADDER_HOLD = *_adder.carry *_adder.propagate
+
+# Floorplan: the width lets four engines fit the top's band within the
+# macro rows, and the height comes from the synthesized area
 export QRD_UTILIZATION = 0.54
+export QRD_ENGINE_WIDTH := $(shell python3 $(QRD_ROOT)/flow/grinnell_qrd/outline.py --engine-width)
 -include $(QRD_BUILD)/flow/qrd_engine/outline.mk
 export MAX_ROUTING_LAYER = met4
 export PDN_TCL = $(QRD_ROOT)/flow/qrd_engine/pdn.tcl

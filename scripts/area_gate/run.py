@@ -24,8 +24,8 @@ UNITS = "qrd_boundary_cell$$qrd_engine.u_boundary qrd_internal_cell$$qrd_engine.
 RELEASE = "cf7775d"
 
 # The update product's final add, held out of the adder map
-UPDATE_HOLD = ("*u_update_real_final.rows_in *u_update_real_adder.sum "
-               "*u_update_imag_final.rows_in *u_update_imag_adder.sum")
+UPDATE_HOLD = ("*u_update_real_adder.carry *u_update_real_adder.propagate "
+               "*u_update_imag_adder.carry *u_update_imag_adder.propagate")
 
 ENGINE_RUNS = [
     ("engine", {}),
@@ -192,7 +192,7 @@ def array_runs(samples, mappings):
             }
             for mapping, adders in mappings:
                 label = stem + mapping
-                runs.append((label, dict(common, ADDER_MAP_FILE=adders)))
+                runs.append((label, dict(common, ADDER_MAP_FILE=adders, QRD_ADDER_KINDS="", QRD_ADDER_HOLD="")))
                 details.append((label, name, instances, column, correction, bound))
     return runs, details
 
@@ -206,7 +206,8 @@ def main():
 
     runs, details = array_runs(args.samples, (("", ""), ("_adders", ADDER_MAP)))
     engine_files = released_files()
-    runs = [(name, dict(settings, VERILOG_FILES=engine_files)) for name, settings in ENGINE_RUNS] + runs
+    plain = {"ADDER_MAP_FILE": "", "QRD_ADDER_KINDS": "", "QRD_ADDER_HOLD": ""}
+    runs = [(name, dict(plain, **settings, VERILOG_FILES=engine_files)) for name, settings in ENGINE_RUNS] + runs
     results = {}
     with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
         for name, modules, slack in pool.map(lambda run: synthesize(*run), runs):
