@@ -521,6 +521,28 @@ solves of the same contexts. At about 40 cycles per solve that wait is about
 1,600 cycles per 64 frames, or 6% of the 28,160 cycles that the frames take at
 44 cycles per update. The workload's figure is therefore expected near 47.
 
+Outlines
+--------
+
+The engine's core is sized for 54% utilization of its synthesized cells,
+with each flop counted at its scan twin's area, since the scan swap comes
+after the floorplan. Its width comes from the top. The three macros of a
+row, their two 60 um gaps and two 40 um edge channels put the core's east
+edge at 2,249.86 um. The engine band holds the ingest and scheduler (250 um
+at its west end), four engines with three 40 um channels, and
+back-substitution (140 um at its east end), so an engine can be at most
+(2,249.86 - 250.24 - 120 - 140) / 4 = 434.9 um wide: 434.70 um with its
+2.30 um core margins and its core on the site grid
+(``flow/grinnell_qrd/outline.py --engine-width``). Its height follows from
+its area. Release 1.1's 247,022 um2 of cells and 32,644 um2 of scan twins
+give a core of 430.10 x 1,204.96 um and a die of 434.70 x 1,210.40 um.
+
+This width gives the smallest die. A wider engine makes the band wider than
+the macro rows, so the die widens by four times the engine's gain while the
+band loses only a little height. A narrower one leaves the die as wide as the
+macro rows and only adds height. Release 1.0's engine, 585.12 x 1,017.28 um
+at the planned aspect ratio, made the band 2,852 um wide.
+
 Port budgets
 ------------
 

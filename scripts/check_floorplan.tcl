@@ -113,6 +113,17 @@ if {[info exists ::env(QRD_UTILIZATION)]} {
   }
 }
 
+# Check the engine's width against the band that the top leaves it
+if {[info exists ::env(QRD_ENGINE_WIDTH)]} {
+  set width [um [$die dx]]
+  set planned [setting QRD_ENGINE_WIDTH]
+  if {abs($width - $planned) > 0.005} {
+    fail outline [format "die %.2f um wide, planned %.2f um" $width $planned]
+  } else {
+    pass outline [format "die %.2f x %.2f um, planned width %.2f um" $width [um [$die dy]] $planned]
+  }
+}
+
 # Check keep-outs: no cell in a hard blockage, only buffers in a soft one, none on a macro
 set hard 0
 set soft 0

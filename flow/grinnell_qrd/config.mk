@@ -51,13 +51,13 @@ export IO_PLACER_V = met2
 # Placement
 export PLACE_DENSITY = 0.60
 
-# Clock tree: the pin on the north spine's centre line, a trunk of our own
-# (flow/grinnell_qrd/clock_tree.tcl), and the tool's trees below its taps.
+# Clock tree: the pin on the north spine's centre line (QRD_CLOCK_PIN, from
+# outline.py), a trunk of our own (flow/grinnell_qrd/clock_tree.tcl), and
+# the tool's trees below its taps.
 # A cluster diameter of 100 um shortens the gated trees' leaves. At the
 # default cluster size a leaf buffer drove 30 registers, and 417 register
 # clock pins read over 150 ps of slew at tt after global route (worst 183 ps);
 # clusters of 20 keep the leaves under it.
-export QRD_CLOCK_PIN = left 0.7612
 export PRE_CTS_TCL = $(QRD_ROOT)/flow/grinnell_qrd/clock_tree.tcl
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_max_diameter 100 -sink_clustering_size 20 -repair_clock_nets
 export QRD_SCAN_CHAINS = 16 17 18 19

@@ -13,11 +13,13 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 SRAM = (683.1, 416.54)
 EDGE_CHANNEL = 40.0
 SRAM_GAP = 60.0
-SPINE = 260.0
+SOUTH_SPINE = 260.0
+NORTH_SPINE = 260.0
 BAND_MARGIN = 2.5
 ENGINE_CHANNEL = 40.0
 INGEST_WIDTH = 250.0
 BACKSUB_WIDTH = 140.0
+ENGINE_MARGIN = 2.30
 
 # Grids: the read port edge of each SRAM sits 0.8 um above a multiple of
 # 6.9 um, which routed where other offsets overflowed.
@@ -49,11 +51,37 @@ def engine_size(lef):
     return float(found.group(1)), float(found.group(2))
 
 
+def macro_columns():
+    """West edges of the three macro columns, and the core's east edge that they set."""
+    core_left = up(5 * SITE, SITE)
+    columns = [round(up(EDGE_CHANNEL, SITE), 3)]
+    for _ in range(2):
+        columns.append(round(up(columns[-1] + SRAM[0] + SRAM_GAP, SITE), 3))
+    core_right = up(columns[-1] + SRAM[0] + EDGE_CHANNEL, SITE, core_left)
+    return core_left, columns, core_right
+
+
+def fitting_engine_width():
+    """The widest engine whose band, with ingest, channels and back-substitution, fits the macro rows.
+
+    The engine's core margin is 2.30 um a side, and its core width lies on the site grid.
+    """
+    _, _, core_right = macro_columns()
+    room = (core_right - up(INGEST_WIDTH, SITE) - 3 * ENGINE_CHANNEL - BACKSUB_WIDTH) / 4
+    return round(down(room - 2 * ENGINE_MARGIN, SITE) + 2 * ENGINE_MARGIN, 2)
+
+
 def main():
     parser = argparse.ArgumentParser(description="die, core and macro places of the top level")
     parser.add_argument("--engine-lef", default=os.path.join(ROOT, "build/flow/qrd_engine/abstract/qrd_engine.lef"))
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--engine-width", action="store_true", help="print the engine's die width and stop")
+    parser.add_argument("--out")
     args = parser.parse_args()
+    if args.engine_width:
+        print("%.2f" % fitting_engine_width())
+        return
+    if not args.out:
+        parser.error("--out is required")
     engine_width, engine_height = engine_size(args.engine_lef)
     sram_width, sram_height = SRAM
 
@@ -64,22 +92,18 @@ def main():
     south_y = round(min(candidates, key=lambda y: abs(y - EDGE_CHANNEL)), 3)
 
     # Spines and the engine band
-    band_bottom = south_y + sram_height + SPINE
+    band_bottom = south_y + sram_height + SOUTH_SPINE
     engine_y = up(band_bottom + BAND_MARGIN, ROW, core_bottom)
     band_top = engine_y + engine_height + BAND_MARGIN
 
     # North row in MX: its read port edge is the bottom one
-    north_y = band_top + SPINE
+    north_y = band_top + NORTH_SPINE
     north_y = round(north_y + (PORT_OFFSET - north_y) % PORT_PITCH, 3)
     die_top = round(north_y + sram_height + EDGE_CHANNEL, 2)
     core_top = down(die_top - ROW, ROW, core_bottom)
 
     # Columns of macros and engines
-    core_left = up(5 * SITE, SITE)
-    columns = [round(up(EDGE_CHANNEL, SITE), 3)]
-    for _ in range(2):
-        columns.append(round(up(columns[-1] + sram_width + SRAM_GAP, SITE), 3))
-    core_right = up(columns[-1] + sram_width + EDGE_CHANNEL, SITE, core_left)
+    core_left, columns, core_right = macro_columns()
     engines = [round(up(INGEST_WIDTH, SITE), 3)]
     for _ in range(3):
         engines.append(round(down(engines[-1] + engine_width + ENGINE_CHANNEL, SITE), 3))
@@ -109,6 +133,7 @@ def main():
         handle.write("export QRD_ENGINE_ROW = %.3f\n" % engine_y)
         handle.write("export QRD_ENGINE_COLUMNS = %s\n" % " ".join("%.3f" % x for x in engines))
         handle.write("export QRD_EDGE_CHANNEL = %.2f\n" % EDGE_CHANNEL)
+        handle.write("export QRD_CLOCK_PIN = left %.4f\n" % (((band_top + north_y) / 2) / die_top))
     print("wrote %s" % args.out)
 
 

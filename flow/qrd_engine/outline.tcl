@@ -2,9 +2,11 @@
 
 # Size the core for the target utilization from the synthesized cells, with
 # every flop counted at its scan twin's area, since the scan swap comes after
-# the floorplan is sized. The outline keeps the planned aspect ratio.
+# the floorplan is sized. The width is the widest that lets four engines fit
+# the top's band within the macro rows (QRD_ENGINE_WIDTH, from
+# flow/grinnell_qrd/outline.py), and the height follows from the area.
 set utilization $::env(QRD_UTILIZATION)
-set aspect [expr {740.0 / 425.0}]
+set die_width $::env(QRD_ENGINE_WIDTH)
 set margin 2.0
 
 read_db $::env(RESULTS_DIR)/1_synth.odb
@@ -31,12 +33,13 @@ set total [expr {$area + $added}]
 # Snap to the site grid
 set site_width 0.46
 set row_height 2.72
-set width [expr {sqrt($total / $utilization / $aspect)}]
-set width [expr {ceil($width / $site_width) * $site_width}]
-set height [expr {ceil($width * $aspect / $row_height) * $row_height}]
 set core_x [expr {ceil($margin / $site_width) * $site_width}]
 set core_y [expr {ceil($margin / $row_height) * $row_height}]
-set die_width [expr {$width + 2 * $core_x}]
+set width [expr {$die_width - 2 * $core_x}]
+if {abs($width / $site_width - round($width / $site_width)) > 1e-6} {
+  error "outline: core width $width um is off the site grid"
+}
+set height [expr {ceil($total / $utilization / $width / $row_height) * $row_height}]
 set die_height [expr {$height + 2 * $core_y}]
 
 puts [format "outline: %.0f um2 of cells, %d flops add %.0f um2 as scan flops" $area $flops $added]
