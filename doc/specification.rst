@@ -524,24 +524,36 @@ solves of the same contexts. At about 40 cycles per solve that wait is about
 Outlines
 --------
 
-The engine's core is sized for 54% utilization of its synthesized cells,
-with each flop counted at its scan twin's area, since the scan swap comes
-after the floorplan. Its width comes from the top. The three macros of a
-row, their two 60 um gaps and two 40 um edge channels put the core's east
-edge at 2,249.86 um. The engine band holds the ingest and scheduler (250 um
-at its west end), four engines with three 40 um channels, and
-back-substitution (140 um at its east end), so an engine can be at most
-(2,249.86 - 250.24 - 120 - 140) / 4 = 434.9 um wide: 434.70 um with its
-2.30 um core margins and its core on the site grid
-(``flow/grinnell_qrd/outline.py --engine-width``). Its height follows from
-its area. Release 1.1's 247,022 um2 of cells and 32,644 um2 of scan twins
-give a core of 430.10 x 1,204.96 um and a die of 434.70 x 1,210.40 um.
+Both outlines follow from the macro rows and the engine's synthesized area.
+The west edge channel (40 um), three macros and their two 60 um gaps reach
+x = 2,209.84 um, and the east edge channel 2,249.84 um. East of both rows a
+corner of 150 um is left, which holds back-substitution and the crossbar's
+readout register beside the north banks and the weight pins. The core's east
+edge is then at 2,400.28 um on the site grid, and the die is 2,402.58 um
+wide.
 
-This width gives the smallest die. A wider engine makes the band wider than
-the macro rows, so the die widens by four times the engine's gain while the
-band loses only a little height. A narrower one leaves the die as wide as the
-macro rows and only adds height. Release 1.0's engine, 585.12 x 1,017.28 um
-at the planned aspect ratio, made the band 2,852 um wide.
+The engine band spans the same width. It holds the ingest and scheduler
+(250 um at its west end), four engines with three 40 um channels, and a
+channel of at least 40 um east of the last engine, so an engine can be at
+most (2,400.28 - 250.24 - 120 - 40) / 4 = 497.5 um wide: 497.26 um with its
+2.30 um core margins and its core on the site grid
+(``flow/grinnell_qrd/outline.py --engine-width``). Its core is sized for 54%
+utilization of its synthesized cells, with each flop counted at its scan
+twin's area, since the scan swap comes after the floorplan. Release 1.1's
+246,663 um2 of cells and 32,644 um2 more for their scan twins give a core of
+492.66 x 1,049.92 um and a die of 497.26 x 1,055.36 um. The top's die is then
+2,402.58 x 2,368.64 um.
+
+This plan gives the smallest die that still leaves back-substitution a
+compact place. A wider engine makes the band wider than the rows and their
+corner, so the die widens by four times the engine's gain while the band
+loses little height. A narrower one only adds height. Without the corner
+(a 434.70 um engine and a 2,252.16 um die), back-substitution spread over
+both spines, its accumulator missed the period by 0.46 ns after the clock
+tree, and global routing overflowed (``runs/top_plan_1_1.rst``). Release
+1.0's engine, 585.12 x 1,017.28 um at the planned aspect ratio, made the band
+2,852 um wide and the die 2,852.00 x 2,458.34 um, and back-substitution sat
+in the corner that the band left east of the north row.
 
 Port budgets
 ------------
@@ -612,17 +624,21 @@ The die has three bands from south to north.
    Band           Height (um)  Contents
    ============== ============ ===========================================================
    south row      40 + 417     edge channel, then SB1, BANK2, BANK3 in R0
-   south spine    260          bank stages of BANK2 and BANK3, engine south pins, SB1 read
-   engine band    1,017 + 5    ingest and scheduler, ENG0 to ENG3, back-substitution
+   south spine    130          bank stages of BANK2 and BANK3, engine south pins, SB1 read
+   engine band    1,055 + 5    ingest and scheduler, ENG0 to ENG3, east channel
    north spine    260          bank stages of BANK0 and BANK1, engine north pins, SB0 read
    north row      417 + 40     SB0, BANK0, BANK1 in MX, then the edge channel
    ============== ============ ===========================================================
 
-The spines were 130 um at first. The engine abstract blocks met1 to met4, so
-every wire between the west end, the macros and the east end runs in the
-spines, and at 130 um global routing overflowed in about 19,000 cells of its
-grid, spilling over the engines and the north macro row. Each spine is
-therefore 260 um.
+The spines are sized by their use on the routed top of release 1.0.1
+(``scripts/region_use.py``). The north spine carried 26% of its area in
+cells and 37% of its met3 tracks, and the die is now 16% narrower, so it
+keeps 260 um. The south spine carried 6% in cells and at most 12% of a
+layer's tracks (met1), so it has 130 um. The engine abstract blocks met1 to met4, so every wire
+between the west end, the macros and the east corner runs in the spines. At
+130 um for both spines, in the first plan of release 1.0, global routing
+overflowed in about 19,000 cells of its grid, spilling over the engines and
+the north macro row.
 
 Each macro's read port faces its spine, and its write port faces the die
 edge. Write signals and ``addr1[8:2]`` reach a macro through the 60 um gaps

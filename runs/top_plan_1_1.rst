@@ -1,0 +1,81 @@
+==================================
+grinnell_qrd: the plan of release 1.1
+==================================
+
+The engine of release 1.1 is 11.6% smaller at its outline. The first plan
+gave it the width at which four engines, the ingest and a back-substitution
+slot of 140 um fill exactly the width of the macro rows (434.70 um), so that
+the die shrinks to the rows' width. Three plans were then taken through
+global routing in scratch copies of the tree (``make top-grt
+ENGINE_VIEW=abstract_place``, four threads each), with the engine's
+placement abstract. That abstract has no clock tree inside the engine, so
+the hold figures below do not measure hold at the engine pins.
+
+Measured use of the release 1.0.1 top
+=====================================
+
+``scripts/region_use.py`` on the routed release 1.0.1 top gives the share of
+each region's area in standard cells and of each layer's tracks in routed
+wire:
+
+.. table:: Release 1.0.1, routed
+
+   ======================== ======= ====== ====== ====== ====== ======
+   Region                   Cells   met1   met2   met3   met4   met5
+   ======================== ======= ====== ====== ====== ====== ======
+   south spine (260 um)     5.8%    12.2%  7.5%   9.3%   1.0%   1.3%
+   north spine (260 um)     26.1%   28.8%  25.2%  36.9%  5.8%   9.9%
+   corner east of the north 20.3%   13.8%  15.7%  14.3%  1.7%   2.7%
+   row, 600 x 713 um
+   ======================== ======= ====== ====== ====== ====== ======
+
+Back-substitution's registers spanned x 1379 to 2843 and y 1745 to 2142:
+the placer, led by the crossbar's readout register that the flow seeds east
+of the north row, had put the unit in that corner and the north spine
+beside it. The band's own east end carries a soft blockage, and the plan's
+back-substitution slot there held none of it.
+
+Plans
+=====
+
+.. table:: Plans at placement, clock tree and global route (slow corner)
+
+   ============================ ============= ============= ============= =============
+   Figure                       Release       A             B             E
+                                1.0.1
+   ============================ ============= ============= ============= =============
+   engine (um)                  585.12 x      434.70 x      434.70 x      497.26 x
+                                1017.28       1210.40       1210.40       1055.36
+   spines south / north (um)    260 / 260     260 / 260     130 / 260     130 / 260
+   corner east of the rows      none, band    none          none          150 um
+                                is wider
+   die (um)                     2852.00 x     2252.16 x     2252.16 x     2402.58 x
+                                2458.34       2651.54       2520.44       2368.64
+   die area (um2)               7,011,186     5,971,692     5,676,434     5,690,847
+   setup WNS, placement         +1.548 ns     -1.277 ns     -0.283 ns     +1.389 ns
+   setup WNS, clock tree        +0.900 ns     -0.456 ns     +0.020 ns     -0.174 ns
+   global route overflow        0             stopped       6,761         0
+   routing demand, usage        386,008, 20%  -             485,125, 39%  389,536, 31%
+   ============================ ============= ============= ============= =============
+
+In plans A and B nothing was left east of the macro rows, and
+back-substitution spread over both spines (plan A: x 592 to 2164, y 477 to
+2188). Its accumulator then missed the period at placement (98 endpoints
+in plan A) and its wires added a quarter to the routing demand. Plan A's
+global route was stopped after nine iterations, with 13,404 congested grid
+cells at the fifth; plan B's ended with 6,761 of overflow, mostly in the
+upper engine band and the north spine.
+
+Plan E leaves a corner of 150 um east of both rows. The engines lose 80 um
+of band width each, so they grow to 497.26 um and lose 155 um of height,
+and the south spine gets 130 um by its measured use. Back-substitution went
+back to the corner and the north spine (x 581 to 2395, y 1674 to 2107),
+the routing demand came back to the release's, and global routing finished
+with no overflow. Its three setup misses after the clock tree run from
+``test_mode`` into engine pins, in the flow's own mode, which leaves
+``test_mode`` free. Its die is 18.8% smaller than release 1.0.1's, and
+about the same as plan B's.
+
+The flow takes plan E (``flow/grinnell_qrd/outline.py``), and the
+specification gives its derivation (Sizes and margins, Outlines) and its
+bands (Floorplan).
