@@ -48,10 +48,8 @@ class Array:
         return ((total & self.keep_mask) + (self.correction & self.keep_mask)) & self.mask
 
 
-def booth_rows(array, multiplicands, multipliers, extras=()):
-    """Return the rows that enter the tree, with bits below keep_from dropped."""
-    rows = []
-    negatives = []
+def booth_digits(array, multiplicands, multipliers):
+    """Each digit's row, not yet shifted to its place, and its sign, product by product."""
     row_mask = (1 << array.row_bits) - 1
     for product in range(array.products):
         multiplicand = multiplicands[product] & ((1 << array.multiplicand_bits) - 1)
@@ -64,7 +62,6 @@ def booth_rows(array, multiplicands, multipliers, extras=()):
         sign = multiplicand >> (array.multiplicand_bits - 1)
         single = multiplicand | (sign << array.multiplicand_bits)
         double = (multiplicand << 1) & row_mask
-        previous = 0
         for digit in range(array.digits):
             bits = (window >> (2 * digit)) & 7
             one = (bits ^ (bits >> 1)) & 1
@@ -72,13 +69,23 @@ def booth_rows(array, multiplicands, multipliers, extras=()):
             negative = (bits >> 2) ^ ((array.negate >> product) & 1)
             selected = (single if one else 0) | (double if two else 0)
             flip = ((negative ^ 1) << (array.row_bits - 1)) | (((1 << (array.row_bits - 1)) - 1) if negative else 0)
-            placed = ((selected ^ flip) << (2 * digit)) & array.mask
-            if digit:
-                placed |= previous << (2 * digit - 2)
-            rows.append(placed)
-            previous = negative
-        negatives.append(previous)
-    rows.append((array.constant() + (sum(negatives) << (2 * array.digits - 2))) & array.mask)
+            yield digit, selected ^ flip, negative
+
+
+def booth_rows(array, multiplicands, multipliers, extras=()):
+    """Return the rows that enter the tree, with bits below keep_from dropped."""
+    rows = []
+    last = 0
+    previous = 0
+    for digit, row, negative in booth_digits(array, multiplicands, multipliers):
+        placed = (row << (2 * digit)) & array.mask
+        if digit:
+            placed |= previous << (2 * digit - 2)
+        rows.append(placed)
+        previous = negative
+        if digit == array.digits - 1:
+            last += negative
+    rows.append((array.constant() + (last << (2 * array.digits - 2))) & array.mask)
     for index in range(array.extra_rows):
         value = extras[index] & ((1 << array.extra_bits) - 1)
         if array.extra_signed and value >> (array.extra_bits - 1):
@@ -94,28 +101,9 @@ def dropped_sum(array, multiplicands, multipliers):
         raise ValueError("extra rows below the kept columns are not modelled")
     low_mask = (1 << limit) - 1
     total = low_constant(array)
-    row_mask = (1 << array.row_bits) - 1
-    for product in range(array.products):
-        multiplicand = multiplicands[product] & ((1 << array.multiplicand_bits) - 1)
-        multiplier = multipliers[product] & ((1 << array.multiplier_bits) - 1)
-        top = multiplier >> (array.multiplier_bits - 1)
-        window = multiplier
-        for position in range(array.multiplier_bits, 2 * array.digits):
-            window |= top << position
-        window <<= 1
-        sign = multiplicand >> (array.multiplicand_bits - 1)
-        single = multiplicand | (sign << array.multiplicand_bits)
-        double = (multiplicand << 1) & row_mask
-        for digit in range((limit + 1) // 2):
-            if digit >= array.digits:
-                break
-            bits = (window >> (2 * digit)) & 7
-            one = (bits ^ (bits >> 1)) & 1
-            two = ((bits >> 2) ^ (bits >> 1)) & 1 & (one ^ 1)
-            negative = (bits >> 2) ^ ((array.negate >> product) & 1)
-            selected = (single if one else 0) | (double if two else 0)
-            flip = ((negative ^ 1) << (array.row_bits - 1)) | (((1 << (array.row_bits - 1)) - 1) if negative else 0)
-            total += (((selected ^ flip) << (2 * digit)) & low_mask) + (negative << (2 * digit))
+    for digit, row, negative in booth_digits(array, multiplicands, multipliers):
+        if 2 * digit < limit:
+            total += ((row << (2 * digit)) & low_mask) + (negative << (2 * digit))
     return total
 
 
