@@ -38,3 +38,7 @@ gate_engine_full_adders,qrd_engine,synth,1.433,0.0,,,,255988,cf7775d,"area gate:
 adders_a,qrd_engine,place,-0.635,-1.52,-0.007,,,317567,13b1d31,"scratch run: exact RTL, full and half adder cells, update add held; 5 endpoints at the rotation's final add; 26,001 cells at synthesis"
 adders_b,qrd_engine,place,0.211,0.0,-0.254,,,315976,13b1d31,"scratch run: exact RTL, full adder cells only, update add held; worst path the rotation's final add; 27,310 cells at synthesis"
 adders_c,qrd_engine,place,1.221,0.0,-0.242,,,304735,13b1d31,"scratch run: release 1.1 RTL (four truncated products), full adder cells, every prefix adder held; 26,989 cells and 247,022 um2 at synthesis; flow settings from here"
+engine_434,qrd_engine,route,0.254,0.0,0.287,0,3,,d0027fe,"scratch run at the first plan's outline (434.70 x 1210.40 um): grt +0.254 ns, usage 65.8%, no overflow; route 128.0 min with three antenna rounds; ECO stopped (RSZ-3006, a held port buffer on a net it would buffer); slack at grt, drc before the ECO"
+plan_a,grinnell_qrd,grt,-0.456,-6.77,,13404,,5971692,d0027fe,"scratch run, no east corner, spines 260/260, engine placement abstract; setup at the clock tree; global route stopped after 9 iterations (13,404 congested cells at the 5th)"
+plan_b,grinnell_qrd,grt,0.020,0.0,,6761,,5676434,d0027fe,"scratch run, no east corner, south spine 130; setup at the clock tree; global route overflow 6,761, usage 39%"
+plan_e,grinnell_qrd,grt,-0.174,-0.32,,0,,5690847,d0027fe,"scratch run, 150 um east corner, south spine 130, engine 497.26 um; setup at the clock tree (test_mode paths of the flow's mode); first global route without overflow, usage 31%; the flow's repair reroute then stopped on congestion (GRT-0116)"

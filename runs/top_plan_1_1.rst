@@ -79,3 +79,51 @@ about the same as plan B's.
 The flow takes plan E (``flow/grinnell_qrd/outline.py``), and the
 specification gives its derivation (Sizes and margins, Outlines) and its
 bands (Floorplan).
+
+Open after these runs
+=====================
+
+Plan E's global route stage did not finish. After its first route, with no
+overflow, the flow's repair put in 481 slew buffers and resized 1,333 cells,
+and the reroute of the nets it changed stopped on congestion:
+
+.. code-block:: text
+
+   [INFO RSZ-0038] Inserted 481 buffers in 380 nets.
+   global_route -end_incremental -congestion_report_file .../congestion_post_repair_design.rpt
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The flow allows congestion in the first route (``-allow_congestion``) but
+cannot pass it to that reroute. The top now runs that repair in a hook of its
+own (``flow/grinnell_qrd/grt_repair.tcl``, with ``SKIP_INCREMENTAL_REPAIR =
+1``), which does the same steps and lets both reroutes allow congestion too.
+Run again from plan E's clock tree, the stage finished in 20.8 minutes: 475
+slew buffers and 13 hold buffers went in, and after it the slow corner
+missed setup on six endpoints (-0.602 ns): five from ``scan_in`` ports into
+engines, which only the flow's own mode times at the functional period, and
+one accumulator register of back-substitution. The hold misses come with the
+engine's placement abstract.
+
+The antenna check after global route (``check_antennas`` on the estimated
+routes, with the flow's margin) found 1,089 violating pins on 1,006 nets
+(``python3 scripts/antenna_pins.py``):
+
+.. code-block:: text
+
+   antenna_pins: 1089 violating pins on 1006 nets
+     cell input        926
+     engine input      121
+     SRAM input         42
+   antenna_pins: violations by layer: met1 164, met2 95, met3 666, met4 180, met5 79, via4 15
+   antenna_pins: engine pins: north_rd_data[] 41, disp_data[] 27, south_rd_data[] 22, disp_context[] 11, scan_in[] 9, ...
+
+Release 1.0.1's first detailed route found 996 violations, and its repair
+put in 4,341 diodes over four routing rounds.
+
+The engine was also taken to routing at the first plan's outline (434.70 x
+1,210.40 um), in the tree's own build folder. It met setup by +0.254 ns at
+global route with no overflow, but at 65.8% of its tracks, and its detailed
+route took 128 minutes, with three antenna rounds (release 1.0.1: 72.9).
+Its ECO then stopped: repair wanted a buffer on a net whose load is a port
+buffer that the ECO holds (RSZ-3006 at ``place3987/A``). Plan E's engine,
+wider and shorter, was not routed.

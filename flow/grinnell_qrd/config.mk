@@ -77,6 +77,10 @@ export QRD_GRT_ADJUST = met1 0.45 met2 0.25 met3 0.1 met4 0.1 met5 0.1
 # global routing finish with that overflow; its report is kept, and the
 # detailed router resolves single-track overflow of this kind.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# The repair after global route runs in a hook of its own, whose reroutes
+# allow congestion too (flow/grinnell_qrd/grt_repair.tcl)
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(QRD_ROOT)/flow/grinnell_qrd/grt_repair.tcl
 
 # Antenna repair is left to the detailed router. At global route the flow's
 # own repair (five rounds) found 1,288 and then 652 violations from estimated
