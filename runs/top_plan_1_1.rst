@@ -120,6 +120,32 @@ routes, with the flow's margin) found 1,089 violating pins on 1,006 nets
 Release 1.0.1's first detailed route found 996 violations, and its repair
 put in 4,341 diodes over four routing rounds.
 
+Engine inputs are the pins that no diode in the top can protect, so the
+flow now buffers them at placement: after global placement, every engine
+input whose driver lies more than 300 um away gets a ``buf_4`` 5 um outside
+the engine, beside the pin, on a held stub
+(``flow/grinnell_qrd/pin_buffers.tcl``). Plan E with these buffers, run
+through global route from its floorplan:
+
+.. table:: Plan E at global route, with and without the pin buffers
+
+   ================================ ============= =============
+   Figure                           E             E with pin
+                                                  buffers
+   ================================ ============= =============
+   buffers at engine inputs         0             202
+   setup WNS at placement           +1.389 ns     +1.389 ns
+   setup WNS after global route     -0.602 ns     -0.448 ns
+   routing demand, usage            389,536, 31%  395,027, 32%
+   antenna pins after global route  1,089         1,030
+   of them engine inputs            121           20
+   of them SRAM inputs              42            36
+   ================================ ============= =============
+
+The 20 engine pins left are mostly ``disp_data`` bits whose drivers lie
+within 300 um. The other violations are at cells' gates, which the repair
+can protect with diodes.
+
 The engine was also taken to routing at the first plan's outline (434.70 x
 1,210.40 um), in the tree's own build folder. It met setup by +0.254 ns at
 global route with no overflow, but at 65.8% of its tracks, and its detailed

@@ -48,8 +48,13 @@ export MAX_ROUTING_LAYER = met5
 export IO_PLACER_H = met3
 export IO_PLACER_V = met2
 
-# Placement
+# Placement. Engine inputs driven from afar get a buffer beside the pin
+# (flow/grinnell_qrd/pin_buffers.tcl): in the plan of release 1.1 it took
+# the engine pins that break the antenna rule after global route from 121 to
+# 20 (runs/top_plan_1_1.rst).
 export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(QRD_ROOT)/flow/grinnell_qrd/pin_buffers.tcl
+export QRD_PIN_BUFFER_SPAN = 300
 
 # Clock tree: the pin on the north spine's centre line (QRD_CLOCK_PIN, from
 # outline.py), a trunk of our own (flow/grinnell_qrd/clock_tree.tcl), and
