@@ -151,5 +151,14 @@ The engine was also taken to routing at the first plan's outline (434.70 x
 global route with no overflow, but at 65.8% of its tracks, and its detailed
 route took 128 minutes, with three antenna rounds (release 1.0.1: 72.9).
 Its ECO then stopped: repair wanted a buffer on a net whose load is a port
-buffer that the ECO holds (RSZ-3006 at ``place3987/A``). Plan E's engine,
-wider and shorter, was not routed.
+buffer that the ECO holds (RSZ-3006 at ``place3987/A``).
+
+Plan E's engine, 497.26 x 1,055.36 um, went through global placement,
+placement and the clock tree in plan E's scratch tree: setup +0.983 ns at
+placement, and -0.155 ns after the tree on five clock gates fed from
+``scan_en``, a path of the flow's own mode only (release 1.0.1: +0.013 ns
+there). Its global route stopped on 112 of overflow (GRT-0116), at 60.5% of
+its tracks against the release's 61.5% with none. The congestion report
+puts 11 of its 13 cells at x 450 to 500 and y 1,000 to 1,050 um, the
+north-east corner under the top edge, which holds the north pins and the
+other ports. That corner was not looked at further.
