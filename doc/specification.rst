@@ -544,16 +544,17 @@ twin's area, since the scan swap comes after the floorplan. Release 1.1's
 492.66 x 1,049.92 um and a die of 497.26 x 1,055.36 um. The top's die is then
 2,402.58 x 2,368.64 um.
 
-This plan gives the smallest die that still leaves back-substitution a
-compact place. A wider engine makes the band wider than the rows and their
-corner, so the die widens by four times the engine's gain while the band
-loses little height. A narrower one only adds height. Without the corner
-(a 434.70 um engine and a 2,252.16 um die), back-substitution spread over
-both spines, its accumulator missed the period by 0.46 ns after the clock
-tree, and global routing overflowed (``runs/top_plan_1_1.rst``). Release
-1.0's engine, 585.12 x 1,017.28 um at the planned aspect ratio, made the band
-2,852 um wide and the die 2,852.00 x 2,458.34 um, and back-substitution sat
-in the corner that the band left east of the north row.
+A wider engine would make the band wider than the rows and their corner, so
+the die would widen by four times the engine's gain while the band lost
+little height, and a narrower one would only add height. The corner's width
+is a choice: 150 x 717 um holds back-substitution's 32,700 um2 of cells at
+half the placement density. Without a corner (a 434.70 um engine and a
+2,252.16 um die), back-substitution spread over both spines, its accumulator
+missed the period by 0.46 ns after the clock tree, and global routing
+overflowed (``runs/top_plan_1_1.rst``). Release 1.0's engine, 585.12 x
+1,017.28 um at the planned aspect ratio, made the band 2,852 um wide and the
+die 2,852.00 x 2,458.34 um, and back-substitution sat in the corner that the
+band left east of the north row.
 
 Port budgets
 ------------
