@@ -44,3 +44,4 @@ plan_b,grinnell_qrd,grt,0.020,0.0,,6761,,5676434,d0027fe,"scratch run, no east c
 plan_e,grinnell_qrd,grt,-0.174,-0.32,,0,,5690847,d0027fe,"scratch run, 150 um east corner, south spine 130, engine 497.26 um; setup at the clock tree (test_mode paths of the flow's mode); first global route without overflow, usage 31%; the flow's repair reroute then stopped on congestion (GRT-0116)"
 engine_497,qrd_engine,grt,-0.155,-0.47,0.295,112,,,e7683d1,"scratch run at plan E's outline (497.26 x 1055.36 um): place +0.983 ns; setup at the clock tree on scan_en clock-gate paths of the flow's mode; global route stopped on 112 overflow (GRT-0116) under the top edge's north-east corner, usage 60.5%"
 plan_e_pin_buffers,grinnell_qrd,grt,-0.448,-2.02,,0,,5690847,e7683d1,"scratch run, plan E with 202 buffers at engine inputs driven from over 300 um; first global route without overflow, usage 32%; antenna check after global route 1,030 pins, 20 of them engine inputs (121 without the buffers)"
+plan_e_route,grinnell_qrd,route,,,,,0,5690847,e7683d1,"scratch run, plan E without pin buffers: first detailed route to no violations in about 42 min (25,204 after the first pass), then 941 antenna violations and 3,853 diodes; stopped in the second round at the session's end"

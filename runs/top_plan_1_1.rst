@@ -146,6 +146,21 @@ The 20 engine pins left are mostly ``disp_data`` bits whose drivers lie
 within 300 um. The other violations are at cells' gates, which the repair
 can protect with diodes.
 
+Plan E without the pin buffers was then taken into detailed routing
+(``make do-5_2_route``, six threads). Its first route took about 42 minutes
+to reach no violations (25,204 after the first pass), and its antenna check
+then found 941 violations and put in 3,853 diodes, much as release 1.0.1's
+first route did (996 and 4,341), after which it started a second round.
+The run was stopped there, at the end of the session.
+
+Plan E with the pin buffers was run through global route again with the
+flow's antenna repair turned on there (``repair_antennas -iterations 5
+-ratio_margin 30``). Its first iteration found 1,565 violations on the
+estimated routes, its last 891, and it put in 3,384 diodes. The stage had
+not finished its reroute when it was stopped, at the end of the session, so
+whether those diodes spare the detailed route its antenna rounds is not
+known.
+
 The engine was also taken to routing at the first plan's outline (434.70 x
 1,210.40 um), in the tree's own build folder. It met setup by +0.254 ns at
 global route with no overflow, but at 65.8% of its tracks, and its detailed
