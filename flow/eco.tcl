@@ -188,6 +188,7 @@ foreach {name own} {SLEW_MARGIN QRD_ECO_SLEW_MARGIN CAP_MARGIN QRD_ECO_CAP_MARGI
 }
 repair_design_helper
 repair_timing_helper
+restore_port_cells
 foreach pin $macro_pins {
   set iterm [[pin_instance $pin] findITerm [string range $pin [expr {[string last / $pin] + 1}] end]]
   foreach driver [[$iterm getNet] getITerms] {
@@ -247,6 +248,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   estimate_parasitics -placement
   repair_design_helper
   repair_timing_helper
+  restore_port_cells
 }
 check_placement -verbose
 

@@ -20,10 +20,38 @@ foreach port [get_ports -quiet scan_en] {
 }
 
 # Keep the port nets and the cells on them as they are, since the level above
-# is built on the load and drive that its view gives
+# is built on the load and drive that its view gives. A cell that drives an
+# output port is held by its master only (restore_port_cells, after each
+# repair): it is also a load of an inner net, and the resizer stops with
+# RSZ-3006 where a net it buffers has a held load (the engine's ECO at an
+# outline of 434.70 um, on the port buffer of an output).
+set ::qrd_port_masters {}
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net isSpecial]} continue
   $net setDoNotTouch 1
-  foreach iterm [$net getITerms] { [$iterm getInst] setDoNotTouch 1 }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      dict set ::qrd_port_masters [$inst getName] [[$inst getMaster] getName]
+    } else {
+      $inst setDoNotTouch 1
+    }
+  }
+}
+
+# Put back the master of each cell that drives an output port, where repair
+# changed it, and fail where repair took such a cell away
+proc restore_port_cells {} {
+  set block [ord::get_db_block]
+  set restored 0
+  dict for {name master} $::qrd_port_masters {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "eco: repair removed $name, which drives an output port" }
+    if {[[$inst getMaster] getName] ne $master} {
+      if {![$inst swapMaster [[ord::get_db] findMaster $master]]} { error "eco: cannot give $name its master $master again" }
+      incr restored
+    }
+  }
+  puts "eco: [dict size $::qrd_port_masters] cells drive output ports, $restored given their masters again"
 }
