@@ -146,6 +146,8 @@ clock-latency:
 # The engine's sign-off, with its verdict kept for the signoff target. It
 # runs beside the top's build, which needs only the engine's views.
 ENGINE_SIGNOFF_JOBS ?= 4
+# The top's sign-off leaves a few cores to the checks that run beside it
+TOP_SIGNOFF_JOBS ?= $(shell n=$(NUM_CORES); echo $$(( n > 4 ? n - 3 : n )))
 
 engine-signoff: engine-handoff
 	@mkdir -p build/signoff
@@ -157,16 +159,27 @@ engine-signoff: engine-handoff
 
 # Both levels from a clean checkout to GDS, their sign-off, and the project's
 # own checks. Every step runs, and the target fails at the end if one failed.
+# The scan, four-state and bank latency runs read only the final netlists
+# and the RTL, so they run beside the top's sign-off (their output is kept
+# in build/signoff/checks.log); flat timing reads the sign-off's extraction
+# and runs after it.
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory -j2 engine-signoff top-handoff || failed="$$failed build"; \
 	tail -n 40 build/signoff/qrd_engine.run.log; \
 	[ "$$(cat build/signoff/qrd_engine.status 2>/dev/null)" = 0 ] || failed="$$failed qrd_engine"; \
-	$(SIGNOFF) run -j $(NUM_CORES) signoff/grinnell_qrd.toml || failed="$$failed grinnell_qrd"; \
+	rm -f build/signoff/checks.log build/signoff/checks.failed; \
+	( for check in "scan.mk scan scan_shift" "verify.mk fourstate fourstate" "verify.mk latency latency"; do \
+	    set -- $$check; \
+	    $(MAKE) --no-print-directory -f $$1 $$2 >> build/signoff/checks.log 2>&1 || echo " $$3" >> build/signoff/checks.failed; \
+	  done; echo done >> build/signoff/checks.ended ) & \
+	$(SIGNOFF) run -j $(TOP_SIGNOFF_JOBS) signoff/grinnell_qrd.toml || failed="$$failed grinnell_qrd"; \
 	$(PYTHON) scripts/flat_timing.py || failed="$$failed flat_timing"; \
-	$(MAKE) --no-print-directory -f scan.mk scan || failed="$$failed scan_shift"; \
-	$(MAKE) --no-print-directory -f verify.mk fourstate || failed="$$failed fourstate"; \
-	$(MAKE) --no-print-directory -f verify.mk latency || failed="$$failed latency"; \
+	wait; \
+	cat build/signoff/checks.log; \
+	[ -f build/signoff/checks.ended ] || failed="$$failed checks"; \
+	rm -f build/signoff/checks.ended; \
+	[ ! -f build/signoff/checks.failed ] || failed="$$failed$$(tr -d '\n' < build/signoff/checks.failed)"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and check passed"
 
