@@ -39,6 +39,13 @@ export POST_CTS_TCL = $(QRD_ROOT)/flow/post_cts.tcl
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(QRD_ROOT)/flow/grt_hook.tcl
-export POST_GLOBAL_ROUTE_TCL = $(QRD_ROOT)/flow/antenna_hook.tcl
-export SKIP_INCREMENTAL_REPAIR = 0
+# The flow's repair after global route reroutes the nets it changed without
+# -allow_congestion, and its antenna repair then reroutes likewise: in the
+# plan of release 1.1 the top stopped there on GRT-0116 and the engine on
+# GRT-0232, both with a first route of no or little overflow. The same repair
+# runs in a hook of its own whose reroutes allow congestion
+# (flow/grt_repair.tcl), and the antenna repair after it (flow/antenna_hook.tcl).
+export SKIP_INCREMENTAL_REPAIR = 1
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export POST_GLOBAL_ROUTE_TCL = $(QRD_ROOT)/flow/grt_repair.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

@@ -82,24 +82,16 @@ export QRD_GRT_ADJUST = met1 0.45 met2 0.25 met3 0.1 met4 0.1 met5 0.1
 # global routing finish with that overflow; its report is kept, and the
 # detailed router resolves single-track overflow of this kind.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-# The repair after global route runs in a hook of its own, whose reroutes
-# allow congestion too (flow/grinnell_qrd/grt_repair.tcl)
-export SKIP_INCREMENTAL_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL = $(QRD_ROOT)/flow/grinnell_qrd/grt_repair.tcl
 
-# Antenna repair is left to the detailed router. At global route the flow's
-# own repair (five rounds) found 1,288 and then 652 violations from estimated
-# routes and put in 3,030 diodes, and the incremental route after them
-# stopped on congestion (GRT-0232) even with -allow_congestion.
-export MAX_REPAIR_ANTENNAS_ITER_GRT =
-export QRD_ANTENNA_ARGS = none
 export SLEW_MARGIN = 50
 export CAP_MARGIN = 20
-# Three rounds after detailed routing: on the final views they took the
-# violations from 1,153 to 208 to 60, and two more rounds (25 min) only took
-# them to 18, all on engine input pins, which no diode can cover. The ECO
-# stage buffers those pins (flow/eco.tcl).
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+# Antennas are repaired at global route, with a margin (flow/antenna_hook.tcl),
+# and the detailed route gets one round of its own. In release 1.0.1 the
+# repair was left to the detailed router, whose three rounds took the
+# violations from 996 to about 60 in 108 minutes. Engine input pins that
+# still break the rule after the route are buffered by the ECO stage
+# (flow/eco.tcl), which repairs what remains.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 # The ECO repairs against a 10% margin, not the flow's 50%: on the routed top
 # the flow's margin made its first round repair 1,028 slews for 153 real
 # ones, reroute 2,096 nets (55 min of detailed routing) and find 98 antenna

@@ -1,11 +1,14 @@
 # Repair after global route, with congestion allowed
 
 # The flow's own repair after global route reroutes the nets it changed
-# without -allow_congestion. In the plan of release 1.1 that reroute stopped
-# on congestion (GRT-0116) after 481 slew buffers, although the first route
-# had none (runs/top_plan_1_1.rst). This is the same repair, with the
-# reroutes allowed to finish as the first route is; the detailed router
-# clears overflow of a track or two.
+# without -allow_congestion, and so does its antenna repair after it. In the
+# plan of release 1.1 the top's reroute stopped on congestion (GRT-0116)
+# after 481 slew buffers, although the first route had none
+# (runs/top_plan_1_1.rst), and the engine's stopped (GRT-0232) after 720
+# antenna diodes, on a first route without overflow. This is the same
+# repair, with the reroutes allowed to finish; the last reroute's setting
+# holds for the antenna repair's own reroutes (flow/antenna_hook.tcl). The
+# detailed router clears overflow of a track or two.
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
