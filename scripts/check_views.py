@@ -4,6 +4,7 @@
 import argparse
 import concurrent.futures
 import csv
+import json
 import mmap
 import os
 import re
@@ -16,7 +17,9 @@ LEVELS = ("qrd_engine", "grinnell_qrd")
 MODES = ("func", "shift")
 CORNERS = (("ss_100C_1v60", "slow"), ("tt_025C_1v80", "typ"), ("ff_n40C_1v95", "fast"))
 PERIODS = {"func": 12.12, "shift": 40.0}
-SIGNOFF = os.path.join(ROOT, "runs", "release_1_timing.csv")
+# Release 1.0's sign-off slack, against which its own views are timed; the
+# views of a build are timed against that build's sign-off reports
+RELEASE_1_SIGNOFF = os.path.join(ROOT, "runs", "release_1_timing.csv")
 
 # Bounds against sign-off, the latency report and the netlist
 SIGNOFF_SHARE = 0.02
@@ -301,12 +304,36 @@ def compare_ports(level, mode, corner, design, model, report):
     return failures, worst
 
 
+# Sign-off's worst setup and hold slack by level, mode and corner: from a
+# CSV of release 1.0's figures, or from each level's sign-off report
+def signoff_slack(source, levels):
+    slack = {}
+    if source.endswith(".csv"):
+        with open(source) as handle:
+            for row in csv.DictReader(handle):
+                slack[(row["level"], row["mode"], row["corner"])] = (float(row["setup_ns"]), float(row["hold_ns"]))
+        return slack
+    for level in levels:
+        path = os.path.join(source, level, "report.json")
+        if not os.path.isfile(path):
+            raise Failure("missing %s; run sign-off on %s first" % (path, level))
+        with open(path) as handle:
+            figures = json.load(handle)["figures"]
+        for mode in MODES:
+            for corner, _ in CORNERS:
+                slack[(level, mode, corner)] = (float(figures["setup_slack_%s_%s_ns" % (mode, corner)]),
+                                                float(figures["hold_slack_%s_%s_ns" % (mode, corner)]))
+    return slack
+
+
 def main():
     parser = argparse.ArgumentParser(description="load every hand-off view, time it and validate its timing models")
     parser.add_argument("--views", default=os.path.join(ROOT, "build", "handoff"),
                         help="folder with one folder of views per level")
     parser.add_argument("--names", choices=("1.1", "1.0"), default="1.1",
                         help="view names: by mode and corner, or release 1.0's one model a corner and single SPEF")
+    parser.add_argument("--signoff", help="folder with each level's sign-off report (LEVEL/report.json), or a CSV "
+                        "of sign-off slack; by default build/signoff, or release 1.0's figures with --names 1.0")
     parser.add_argument("--latency", help="folder with the latency reports LEVEL.latency, by default the views folder")
     parser.add_argument("--levels", default=",".join(LEVELS))
     parser.add_argument("--sram-views", default=os.path.join(ROOT, "build", "views"))
@@ -315,6 +342,7 @@ def main():
     parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()
     args.views = os.path.abspath(args.views)
+    args.signoff = args.signoff or (RELEASE_1_SIGNOFF if args.names == "1.0" else os.path.join(ROOT, "build", "signoff"))
     args.out = args.out or os.path.join(args.views, "logs", "check")
     os.makedirs(args.out, exist_ok=True)
     views = Views(args.views, args.names)
@@ -367,10 +395,11 @@ def main():
                 failures.append(str(error))
 
     # Compare the netlist's timing with sign-off's
-    signoff = {}
-    with open(SIGNOFF) as handle:
-        for row in csv.DictReader(handle):
-            signoff[(row["level"], row["mode"], row["corner"])] = (float(row["setup_ns"]), float(row["hold_ns"]))
+    try:
+        signoff = signoff_slack(args.signoff, levels)
+    except (Failure, OSError, ValueError, KeyError) as error:
+        failures.append("sign-off slack: %s" % error)
+        signoff = {}
     header = "%-13s %-6s %-13s %9s %9s %9s %9s %7s" % ("level", "mode", "corner", "setup", "sign-off", "hold",
                                                       "sign-off", "bound")
     rows = [header]
@@ -378,6 +407,9 @@ def main():
         if (level, mode, corner) not in results:
             continue
         figures = results[(level, mode, corner)][0]["figures"]
+        if (level, mode, corner) not in signoff:
+            failures.append("no sign-off slack for %s %s %s" % (level, mode, corner))
+            continue
         setup, hold = signoff[(level, mode, corner)]
         bound = SIGNOFF_SHARE * PERIODS[mode]
         verdict = ""
@@ -391,7 +423,7 @@ def main():
     if len(rows) > 1:
         with open(os.path.join(args.out, "signoff.txt"), "w") as handle:
             handle.write("\n".join(rows) + "\n")
-        print("check_views: worst slack from the views against release 1.0's sign-off, in ns")
+        print("check_views: worst slack from the views against sign-off (%s), in ns" % args.signoff)
         for row in rows:
             print("check_views:   %s" % row)
 
