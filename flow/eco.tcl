@@ -139,6 +139,13 @@ proc clear_of_macros {x y gap} {
 }
 set slow_nets {}
 foreach pin [concat [slew_violators] $gate_pins] {
+  # A port among the slew violators has a held net (flow/eco_timing.tcl),
+  # and repair of its driver's input net is left to the resizer below
+  if {[string first / $pin] < 0} {
+    if {[llength [get_ports -quiet $pin]] != 1} { error "eco: $pin in the slew report is neither a pin nor a port" }
+    puts "eco: port $pin misses its slew limit; its net is held"
+    continue
+  }
   # The timing report drops the escapes of the instance names
   set inst [pin_instance $pin]
   if {$inst eq "NULL"} { set inst [pin_instance [string map {[ \\[ ] \\]} $pin]] }

@@ -30,8 +30,9 @@ export QRD_PIN_SIDES = bottom:south_* top:*
 export QRD_CLOCK_PIN = top 0.5
 export IO_PLACER_H = met3
 export IO_PLACER_V = met2
-# Spread the ports: at the flow's two tracks, 50 of the 157 top ports
-# crowded the last 50 um of the edge, and global routing overflowed under them
+# Spread the ports: at the flow's two tracks, 47 of the 156 north pins
+# crowded the last 47 um of the edge, and global routing overflowed under
+# them (runs/route_1_1.rst)
 export PLACE_PINS_ARGS = -min_distance 4 -min_distance_in_tracks -corner_avoidance 10
 
 # Placement

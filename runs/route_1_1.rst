@@ -1,0 +1,117 @@
+=====================================================
+Release 1.1: global and detailed routing at plan E
+=====================================================
+
+Plan E's outlines (``runs/top_plan_1_1.rst``) had been taken through global
+routing only, and there the engine had stopped. This record gives the flow
+changes that take both levels through global routing at those outlines,
+with the antenna repair moved before detailed routing, and what the first
+runs with them gave. The engine figures come from the scratch build
+``rc1`` (a clone of ``4dee354`` built by ``make signoff NUM_CORES=11``; its
+engine stages up to the clock tree were taken over from an earlier scratch
+build of the same inputs). The top figures come from a scratch copy of the
+tree with the engine's placement abstract of plan E (the engine's ports at
+their earlier places), driven by the flow's own targets with seven threads
+at a lower priority beside ``rc1``.
+
+Engine ports
+============
+
+At plan E's width (497.26 um) the pin placer put the engine's 157 north
+ports at the flow's minimum of two tracks, and 47 of its 156 signal pins in the last 47 um
+of the edge, where the context slots' elements 6 and 7 sit. The first global
+route then ended with 112 of overflow in 13 gcells, 11 of them between
+x = 450 and 500 um in the top 50 um (GRT-0116). With a minimum of four
+tracks and 10 um kept free at each corner (``PLACE_PINS_ARGS``) the ports
+spread along the edge:
+
+.. table:: Signal pins on the engine's north edge, by stretch of the edge (x from the west corner)
+
+   ================ ====================== ======================
+   x (um)           two tracks (before)    four tracks (after)
+   ================ ====================== ======================
+   0 to 125         44                     61
+   125 to 200       20                     3
+   200 to 275       38                     38
+   275 to 400       2                      6
+   400 to 450       5                      27
+   450 to 497       47                     21
+   ================ ====================== ======================
+
+The first global route then has no overflow (usage 59.74%, against 60.49%
+with 112 of overflow before).
+
+Repair after global route
+=========================
+
+With the first route clean, the flow's own reroute after its antenna repair
+(720 diodes) stopped on congestion (GRT-0232) in the same corner. The
+flow's reroutes after repair do not allow congestion, and the antenna
+repair takes a flag of its own (``repair_antennas -allow_congestion``): at
+the top, the same repair stopped on GRT-0232 after 3,384 diodes although
+the reroutes before it allowed congestion. Both levels now skip the flow's
+repair after global route and run it in ``flow/grt_repair.tcl``, whose
+reroutes allow congestion, followed by ``flow/antenna_hook.tcl``, whose
+antenna repair now does too (five rounds, a ratio margin of 30%).
+
+The top's antenna repair had been left to the detailed router since
+release 1.0 (three rounds, 108 minutes in the release 1.0.1 run). It now
+runs at global route, and the detailed route keeps one round of its own
+(``MAX_REPAIR_ANTENNAS_ITER_DRT = 1``).
+
+.. table:: Antenna repair at global route (violations with the 30% margin)
+
+   ================ ============================== ============================
+   Round            qrd_engine                     grinnell_qrd
+   ================ ============================== ============================
+   1                409, jumpers 333, 1,638 diodes 1,565, jumpers 891, 3,384 diodes
+   2                137, jumpers 118, 390 diodes   281, jumpers 153, 1,003 diodes
+   3                37, jumpers 33, 149 diodes     98, jumpers 72, 546 diodes
+   4                20, 58 diodes                  57, jumpers 45, 272 diodes
+   5                10, 32 diodes                  33, jumpers 27, 163 diodes
+   in all           128 jumpers, 2,267 diodes      1,268 jumpers, 5,368 diodes
+   left, no margin  3 pins on 2 nets               7 pins on 7 nets
+   stage time       8.8 min (11 threads)           22.1 min (7 threads)
+   ================ ============================== ============================
+
+"jumpers N" gives the violations left after that round's jumpers. Without
+the margin, the report after the repair (``grt_antennas_margin.log``, read by
+``scripts/antenna_pins.py``) names 3 engine pins and 7 top pins (4 cell
+inputs, 3 SRAM inputs), against 1,030 at the top before.
+
+After global route the engine's worst setup at ss is -0.089 ns, on 25 paths
+from ``scan_en`` to the context slots' clock gates, which the flow times at
+the functional period because it leaves ``scan_en`` free (the ECO gives
+them three periods, and sign-off holds ``scan_en`` at 0 in func and shifts
+at 40 ns); hold is +0.377 ns at ss and +0.042 ns at ff.
+
+ECO
+===
+
+The ECO holds each port net and the cells on it. On the engine at an outline
+of 434.70 um it stopped with RSZ-3006: repair wanted a buffer in front of
+the loads of an inner net, one of which was a held port buffer driving an
+output. A cell that drives an output port is now held by its master only,
+put back after each repair (``flow/eco_timing.tcl``). Rerun on that
+database, the ECO's repair passed (122 such cells, none changed by repair)
+and went on to route 825 nets; that run was then stopped.
+
+Top: detailed route
+===================
+
+The top's detailed route on that global route (``do-5_2_route``, seven
+threads at a lower priority beside ``rc1``'s engine route with eleven) took
+53.9 minutes in all:
+
+* the first route, 36.3 minutes, from 27,197 violations at its first pass
+  to none;
+* the check after it found 184 antenna violations, and the route's one
+  round put in 699 diodes and routed again, about 17 minutes;
+* 21 pins on 21 nets then still broke the rule (``drt_antennas.log``, read
+  by ``scripts/antenna_pins.py``): 15 cell inputs, 5 SRAM inputs and one
+  engine input (``disp_beat``). The ECO buffers the macro pins among them
+  and repairs the rest.
+
+In the release 1.0.1 run the same stage took 108.2 minutes with eleven
+threads, most of it in three antenna rounds after the first route, which
+had found 996 antenna violations; they put in about 4,500 diodes.
