@@ -85,6 +85,50 @@ the functional period because it leaves ``scan_en`` free (the ECO gives
 them three periods, and sign-off holds ``scan_en`` at 0 in func and shifts
 at 40 ns); hold is +0.377 ns at ss and +0.042 ns at ff.
 
+Engine: diodes at global route
+==============================
+
+In ``rc1`` the engine's global route stage passed in 8.8 minutes, but its
+detailed route did not converge. Its iterations took 10 to 24 minutes
+each at eleven threads, and the violations went 26,819, 18,417, 17,575,
+7,169, 4,492, 3,619, 3,218, 3,063: after about 115 minutes 3,063 were
+left, 88% of them met1 and met2 shorts and spacing, in one spot under the
+north edge (x = 420 to 470 um, y = 930 to 990 um), among the context slots'
+value registers, their write logic and the slots' gated clock leaves. The
+run was stopped there; the release 1.0.1 engine routed in 72.9 minutes in
+all.
+
+The global route that the detailed router got was not clean. The repair's
+reroutes allow congestion now, so an overflow after them no longer stops
+the stage. A fresh global route (``global_route -allow_congestion`` with
+the engine's layer adjustments, three threads) of each database gives:
+
+.. table:: Fresh global route of the engine's placement, overflow by layer
+
+   ======================================== ===== ===== ===== ===== =======
+   Database                                 met1  met2  met3  met4  total
+   ======================================== ===== ===== ===== ===== =======
+   after the clock tree                     0     0     0     0     0
+   after global route, 2,267 diodes (30%)   9     28    230   345   612
+   same, antenna margin 10%, 1,183 diodes   9     14    124   336   483
+   same, jumpers only, no diodes            0     0     0     0     0
+   ======================================== ===== ===== ===== ===== =======
+
+The diodes, placed beside the gates that break the rule and legalized into
+the full band under the north edge, make the band overflow; the flow's own
+reroute had reported it as GRT-0232. The engine therefore repairs antennas
+at global route with jumpers only (five rounds at the 30% margin: 409
+violations, 333 after the jumpers), and its detailed route puts in the
+diodes in its own rounds, as in release 1.0.1. Without the margin, 218 pins
+on 197 nets still break the rule after global route, 110 of them
+``sdfxtp_1`` inputs on nets that repair buffered, on met3 and met4.
+
+A repair that caps wires at 250 um (``repair_design -max_wire_length 250``
+at global route) added 885 buffers on 666 nets and took the violations
+with the margin only from 409 to 343 (248 after jumpers): the rule breaks
+on nets of a few hundred microns, and wire length is not its main lever
+here. That cap is not used.
+
 ECO
 ===
 

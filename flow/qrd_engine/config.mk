@@ -51,6 +51,13 @@ export QRD_CLOCK_PORT_BUFFER = sky130_fd_sc_hd__clkbuf_16
 export QRD_GRT_ADJUST = met1 0.45 met2 0.15 met3 0.15 met4 0.10
 export PRE_DETAIL_ROUTE_TCL = $(QRD_ROOT)/flow/qrd_engine/edge_keepout.tcl
 export QRD_EDGE_KEEPOUT = 1.5
+# Antennas get only jumpers at global route, and diodes in the detailed
+# route's rounds. Diodes put in at global route filled the band under the
+# north edge: a fresh global route of the result overflowed by 612 with
+# 2,267 diodes (30% margin) and by 483 with 1,183 (10%), against none with
+# jumpers alone, and the detailed route then stalled there
+# (runs/route_1_1.rst).
+export QRD_ANTENNA_ARGS = -iterations 5 -ratio_margin 30 -jumper_only -allow_congestion
 
 # Repair keeps a margin on slew and load, for the diodes and wires that
 # routing adds after the last repair before the post-route stage
