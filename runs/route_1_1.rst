@@ -119,7 +119,7 @@ the full band under the north edge, make the band overflow; the flow's own
 reroute had reported it as GRT-0232. The engine therefore repairs antennas
 at global route with jumpers only (five rounds at the 30% margin: 409
 violations, 333 after the jumpers), and its detailed route puts in the
-diodes in its own rounds, as in release 1.0.1. Without the margin, 218 pins
+diodes in its own rounds (five at most). Without the margin, 218 pins
 on 197 nets still break the rule after global route, 110 of them
 ``sdfxtp_1`` inputs on nets that repair buffered, on met3 and met4.
 
@@ -128,6 +128,36 @@ at global route) added 885 buffers on 666 nets and took the violations
 with the margin only from 409 to 343 (248 after jumpers): the rule breaks
 on nets of a few hundred microns, and wire length is not its main lever
 here. That cap is not used.
+
+Engine: detailed route with jumpers only
+========================================
+
+The global route with jumpers only was run again in ``rc2``, a clone of
+``d207146`` built by ``make signoff NUM_CORES=11`` (its engine stages up to
+the clock tree taken over from ``rc1``, whose inputs to them were the same),
+and gave the same database as the experiment, to the checksum that the
+flow's log prints (``688ae0dd0cf593c6ac63``), with eleven threads as with
+seven. The experiment's detailed route (``do-5_2_route``, eleven threads)
+then gave:
+
+* the first route, 47.1 minutes (2,824 s), in 14 passes: 22,711, 14,547,
+  13,096, 3,539, 779, 304, 241, 116, 71, 69, 26, 2, 2 and no violations;
+* 213 antenna violations after it, against 37 in the scratch run at the
+  434.70 um outline, whose global route had put in diodes;
+* the first antenna round put in 729 diodes, and its route went 12,723,
+  5,425, 4,551 in its first three passes (13 minutes), a slow start like
+  that of the stalled route in ``rc1``.
+
+So moving the diodes from global to detailed routing takes the stall out of
+the first route; whether the antenna rounds converge in reasonable time was
+not known when this was written. The likely cause is the band under the
+north edge, where the context slots' registers and their write logic sit
+at 74 to 88% cell density in 50 um squares, against 64% for the whole
+engine, and where many of the nets that break the antenna rule end (118 of
+the 218 pins after global route are flop inputs); where the antenna round's
+violations lie was not looked at. What to do about it is open: ports moved
+off the north edge, a lower density in that band, or repair of those nets
+by buffers.
 
 ECO
 ===
