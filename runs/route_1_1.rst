@@ -145,12 +145,12 @@ then gave:
 * 213 antenna violations after it, against 37 in the scratch run at the
   434.70 um outline, whose global route had put in diodes;
 * the first antenna round put in 729 diodes, and its route went 12,723,
-  5,425, 4,551 in its first three passes (13 minutes), a slow start like
-  that of the stalled route in ``rc1``.
+  5,425, 4,551, 1,729, 971, 604, 454, 369 and 341 in its first nine passes
+  (47 minutes), when this was written; the run was then stopped with the
+  session.
 
 So moving the diodes from global to detailed routing takes the stall out of
-the first route; whether the antenna rounds converge in reasonable time was
-not known when this was written. The likely cause is the band under the
+the first route, but the antenna round converges slowly. The likely cause is the band under the
 north edge, where the context slots' registers and their write logic sit
 at 74 to 88% cell density in 50 um squares, against 64% for the whole
 engine, and where many of the nets that break the antenna rule end (118 of
