@@ -76,8 +76,9 @@ Review of the plan
      - With eight active contexts, frame n+1 waits, frame n+2 closes but
        cannot swap, and frame n+3's snapshot overwrites frame n+2's.
      - serious
-     - ``s_axis_snap_tready`` is low from any frame close until the draining
-       buffer has been read out completely.
+     - From any frame close until the draining buffer has been read out
+       completely, the ingest takes at most one more beat, which waits in its
+       input queue, and ``s_axis_snap_tready`` is low otherwise.
      - bench ``test=short_frames``
    * - R7
      - ``addr1[6:2]`` and ``addr1[8:7]`` face the die edge in both rows, and
@@ -229,8 +230,8 @@ products. Its plan was reviewed in the same way and gave A1 to A5.
        acceptance.
      - serious
      - Truncation has its own budget against the model with exact products
-       on the same inputs: at most 16 LSB, and a mean difference within
-       0.4 LSB. The float64 bound stays.
+       on the workload's inputs: at most 16 LSB, and a mean difference within
+       0.4 LSB. The workload's float64 figures stay as they were.
      - ``python3 model/qrd_model.py truncation`` and ``accuracy`` on the
        workload
    * - A5

@@ -113,9 +113,10 @@ earlier in that order than a type already there, closes the frame and goes into
 the next one. An end of frame closes the frame. An empty frame (no job in any
 slot) is closed all the same and costs one buffer swap.
 
-From a frame close until the other buffer has been read out completely,
-``s_axis_snap_tready`` is low. Packets of different contexts carry no ordering
-between them.
+From a frame close until the other buffer has been read out completely, the
+ingest takes at most one more beat, which waits in its input queue, and
+``s_axis_snap_tready`` is low otherwise. Packets of different contexts carry
+no ordering between them.
 
 Weight stream
 =============
@@ -126,6 +127,9 @@ bits 8:6 on every beat, and ``m_axis_wgt_tlast`` is high on w_7. A packet can
 be cut short only by reset. When your receiver sees weight index 0, it must
 drop any packet it has not finished and start a new one. The data and tuser
 are held while tvalid is high and tready is low.
+
+The weights minimize the weighted error of x_8 - sum of w_j x_j, so a combiner
+forms sum of w_j x_j without conjugation.
 
 Solves leave in the order they are started. You can rely on a solve of a
 context seeing every update of that context that arrived before it, and none
@@ -139,8 +143,10 @@ number, beginning after the context of the last solve started (or at the
 lowest context after reset). The order within a frame therefore depends on
 when the updates finish, and you must match weight packets to contexts by
 ``tuser``. If every context with a solve in a frame is idle when that frame
-starts to drain (no job of it in an engine or the readout), the frame's solves
-start in that round-robin order.
+starts to drain (no job of it in an engine or the readout) and has no other job
+in that frame, the frame's solves start in that round-robin order. A solve can
+start while the one before it still issues its reads, so the contexts of the
+last two solves started can still be busy when the next frame starts to drain.
 
 Where requests meet
 ===================
@@ -151,9 +157,9 @@ Banks and crossbar).
 
 .. table:: Outcome of concurrent requests
 
-   ======================================== ==========================================================================
+   ======================================== ========================================================================================
    Requests                                 Outcome
-   ======================================== ==========================================================================
+   ======================================== ========================================================================================
    two engines on one bank port             cannot happen, because the bank slots rotate among the engines
    readout and engine on one bank read port the readout wins, and the engine's slot_valid is low for that cycle
    read and write of one SRAM address       cannot happen, because a context is in one engine or the readout at a time
@@ -164,8 +170,8 @@ Banks and crossbar).
    frame close and buffer swap              close first, then the swap once the draining buffer is read out
    snapshot for a context in a closed frame goes to the next frame and waits for the swap
    two dispatches to one shadow set         cannot happen, because there is one credit per engine and bank
-   output back-pressure and new solves      readout continues until the weight buffer is full
-   ======================================== ==========================================================================
+   output back-pressure and new solves      the weights of two solves wait, and a third solve starts and waits before its first read
+   ======================================== ========================================================================================
 
 Engine partition ports
 ======================

@@ -52,7 +52,9 @@ The model contains these rules as written in the specification:
 
 * the frame close on a repeated or earlier type;
 * the closing packet held for the next frame;
-* tready low from a close until the draining buffer is read out;
+* tready low from a close until the draining buffer is read out (the model
+  takes no packet in that time, where the design takes at most one more beat,
+  which waits in its input queue);
 * the pending init of every context after reset;
 * configure changing k in the table in job order;
 * dispatch only with the credit of the shadow set;
@@ -269,8 +271,11 @@ models as follows.
   driven, as described above.
 * A solve is released when its last read is on the readout's request
   register. The context can be claimed in the next cycle.
-* The weight buffer holds the weights of one solve. A solve's last read waits
-  while the buffer is full, so the context stays busy until then.
+* The model's weight buffer holds the weights of one solve, where the design
+  holds two, one in the output buffer and one in the accumulators. In the
+  model a solve's last read waits while the buffer is full, so the context
+  stays busy until then; in the design a third solve starts and waits before
+  its first read.
 * ``done_valid`` and ``disp_taken`` are handled in the cycle they arrive, so
   the context model treats each as one step with the engine transition that
   raises it.

@@ -119,7 +119,7 @@ vector and k from the job. The seed table holds
    delta_next = min(rnd(S(g, lq), 10), 2^23)  # delta lambda d_i / d_i'
 
 The reciprocal error after the Newton step is below 2^-15 of 1/m, against
-2^-8 for the seed alone.
+about 2^-8 (4.2 x 10^-3 at most) for the seed alone.
 
 T, N, G and S stand for the values that the truncated arrays of the table in
 Truncated products form: the product less its dropped bits, plus its
@@ -170,6 +170,10 @@ equation (5), is not needed.
    S       g (19) x lq (16)     10        6    2^6       0.125       -0.0237
    ======= ==================== ========= ==== ========= =========== ==========
 
+The second operand named is Booth recoded. A digit takes its sign from the
+top bit of its triplet, inverted in N, whose rows are negated, so the triplet
+111 (000 in N) gives an inverted zero row with its +1.
+
 A unit is one LSB of the rounded result, and the mean error is C less the mean
 of the dropped bits. Every WCE lies below half a unit, so a truncated result
 differs from the exact one by at most one LSB, and only where the exact value
@@ -215,11 +219,11 @@ d = 1/16. Because ``d - (d >> k)`` equals d once d < 2^k, d never decays to
 zero after an init, but on a row that carries only noise it can fall well
 below 1/16. s then saturates at the edge of its range (17 times on the
 sustained workload, where the exact value reaches 5.2), and the weights of that
-context lose accuracy. The accuracy bound below includes these cases.
+context lose accuracy. The accuracy figures below include these cases.
 
-R and z saturate at 4. The workload's channels, with equal total gain at
-every antenna and 18 dB SNR, never reach that. Channels whose antenna gains
-differ widely can, and their weights are then clipped.
+R and z saturate at 4. They never do on the sustained workload of the test
+cases, but they can on other workloads of the same kind, and the weights of
+that context are then clipped (Accuracy).
 
 Back-substitution
 -----------------
@@ -240,16 +244,27 @@ Accuracy
 The reference model runs the same updates in float64 from the same init, with
 the same lambda, and compares weights.
 
-On the sustained workload of the test cases, a weight differs from float64 by
-at most 48 LSB of the 2^-13 format, or 0.55% of the norm of the weight vector.
-This is the bound. The workload has 40 contexts with k from 4 to 7 and 128
-updates each, and solves every context after 64 and 128 updates. Its
-snapshots carry two to four QPSK users through Rayleigh channels with the same
-total gain at every antenna, at -17 to -9 dBFS and 18 dB SNR. The worst case is
-a k = 4 context where s saturates on a row that carries only noise. Solves
-within 64 updates of an init are not compared. You can repeat the measurement
-from the repository root with ``python3 model/qrd_model.py accuracy
+The figures here are those of the sustained workload of the test cases,
+which ``model/gen_vectors.py`` builds with seed 2001. On it, a weight differs
+from float64 by at most 48 LSB of the 2^-13 format (magnitude of the complex
+difference), or 0.55% of the norm of the weight vector. The workload has 40
+contexts with k from 4 to 7 and 128 updates each, and solves every context
+after 64 and 128 updates. Its snapshots carry two to four QPSK users through
+Rayleigh channels with the same total gain at every antenna, at -17 to -9 dBFS
+(RMS of the complex antenna sample, full scale 1; the reference's level drawn
+from the same range on its own) and 18 dB SNR. The worst case is a k = 4
+context where s saturates on a row that carries only noise. Solves within 64
+updates of an init are not compared. You can repeat the measurement from the
+repository root with ``python3 model/qrd_model.py accuracy
 tests/cases/workload.snap.hex``.
+
+Other workloads of the same kind can exceed these figures far, because s and
+R then saturate more often. Built in the same way with seeds 3000 to 3047, 21
+of the 48 exceed both 48 LSB and 0.55%. The largest errors are 3,155 LSB (31%
+of the norm) at k = 4 on seed 3028 and 2,029 LSB (14.7%) at k = 6 on seed
+3026, where R saturates too (8 and 10 times); with exact products the same
+seeds give 3,158 and 2,031 LSB, so the formats, not the truncation, set them
+(``runs/accuracy_seeds.rst``).
 
 .. table:: Largest weight error on the sustained workload
 
@@ -266,15 +281,19 @@ tests/cases/workload.snap.hex``.
 
 The truncated products have a budget of their own, measured against the same
 model with exact products on the same inputs (``python3 model/qrd_model.py
-truncation tests/cases/workload.snap.hex``). For every k, no weight may
-differ by more than 16 LSB, and the mean difference of the I parts, and of the
-Q parts, over all solves must lie within 0.4 LSB of zero. The bound against
-float64 cannot judge truncation alone, because the workload's worst context
-answers any change of rounding: rounding the rotation's ties the other way
-(``x_j 2^13 - m + 4096``) moves its weights by up to 12 LSB and their mean by
-up to 0.28 LSB, and the float64 figure at k = 4 from 47.8 to 45.0 LSB. The
-budget allows a third more than that. The last two columns above are within
-it. A product that breaks it keeps more columns.
+truncation tests/cases/workload.snap.hex``). On the workload, for every k, no
+weight may differ by more than 16 LSB in its I or Q part, and the mean
+difference of the I parts, and of the Q parts, over all solves must lie within
+0.4 LSB of zero. The float64 figure cannot judge truncation alone, because the
+workload's worst context answers any change of rounding: rounding the
+rotation's ties the other way (``x_j 2^13 - m + 4096``) moves its weights by up
+to 12 LSB and their mean by up to 0.28 LSB, and the float64 figure at k = 4
+from 47.8 to 45.0 LSB. The budget allows a third more than that. The last two
+columns above are within it. A product that breaks it keeps more columns. On
+the other seeds the truncated arrays move a weight by up to 25 LSB (seed 3019,
+k = 4), and the mean of the I parts reaches +0.66 LSB (same seed and k); four
+seeds exceed 16 LSB and eight have a mean beyond 0.4 LSB
+(``runs/accuracy_seeds.rst``).
 
 A muted antenna (``python3 model/qrd_model.py muted``) runs one context for
 4,000 updates with x_3 at zero, at k = 4 and at k = 7. d_3 settles at 15 and
@@ -519,7 +538,9 @@ in the same frame. 40 solves read 1,440 words, about 1% of the bank slots over
 64 frames. Their cost is the wait of the next frame's updates behind the
 solves of the same contexts. At about 40 cycles per solve that wait is about
 1,600 cycles per 64 frames, or 6% of the 28,160 cycles that the frames take at
-44 cycles per update. The workload's figure is therefore expected near 47.
+44 cycles per update. The workload's figure is therefore expected near 47. It
+is measured from the first snapshot beat accepted to the last weight beat,
+times four engines, over the 5,120 updates.
 
 Outlines
 --------
