@@ -105,8 +105,10 @@ top-eco: top-route
 top-finish: top-eco
 	$(STAGE) grinnell_qrd finish
 
-top-check: top-gpl
-	$(STAGE) grinnell_qrd check
+# The top's floorplan and scan check reads its detailed placement, since its
+# soft keep-outs (buffers only) are judged on legal places
+top-check: top-place
+	QRD_CHECK_DB=$(CURDIR)/$(TOP_RESULTS)/3_place.odb $(STAGE) grinnell_qrd check
 
 # Constraints and taps of both levels before routing
 early: engine-gpl top-synth
@@ -159,17 +161,18 @@ engine-signoff: engine-handoff
 
 # Both levels from a clean checkout to GDS, their sign-off, and the project's
 # own checks. Every step runs, and the target fails at the end if one failed.
-# The scan, four-state and bank latency runs read only the final netlists
-# and the RTL, so they run beside the top's sign-off (their output is kept
-# in build/signoff/checks.log); flat timing reads the sign-off's extraction
-# and runs after it.
+# The top's floorplan and scan check reads its placement, and the scan,
+# four-state and bank latency runs read only the final netlists and the RTL,
+# so they run beside the top's sign-off (their output is kept in
+# build/signoff/checks.log); flat timing reads the sign-off's extraction and
+# runs after it.
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory -j2 engine-signoff top-handoff || failed="$$failed build"; \
 	tail -n 40 build/signoff/qrd_engine.run.log; \
 	[ "$$(cat build/signoff/qrd_engine.status 2>/dev/null)" = 0 ] || failed="$$failed qrd_engine"; \
 	rm -f build/signoff/checks.log build/signoff/checks.failed; \
-	( for check in "scan.mk scan scan_shift" "verify.mk fourstate fourstate" "verify.mk latency latency"; do \
+	( for check in "Makefile top-check top_check" "scan.mk scan scan_shift" "verify.mk fourstate fourstate" "verify.mk latency latency"; do \
 	    set -- $$check; \
 	    $(MAKE) --no-print-directory -f $$1 $$2 >> build/signoff/checks.log 2>&1 || echo " $$3" >> build/signoff/checks.failed; \
 	  done; echo done >> build/signoff/checks.ended ) & \

@@ -670,4 +670,13 @@ and ``south_`` pins on the south spine, and plain channels of at most 40 um
 between them. Snapshot pins are on the west edge between the macro rows and
 weight pins on the east edge.
 
+Soft blockages, which take only buffers, keep logic out of the channels that
+carry wires: the channels between the engines and east of the last one, 30 um
+of spine at each mouth of an engine channel and at the first engine's west
+corners, and the edge channels of both rows, whose rows also take the SRAMs'
+tie cells. The macro stage makes every blockage from the plan
+(``flow/grinnell_qrd/blockages.tcl``), and the floorplan check
+(``scripts/check_floorplan.tcl``, ``make top-check``) holds the placed top to
+it, with its pin sides, macro places, chains and layers.
+
 .. include:: model_checking.rst

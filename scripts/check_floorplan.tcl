@@ -124,13 +124,52 @@ if {[info exists ::env(QRD_ENGINE_WIDTH)]} {
   }
 }
 
-# Check keep-outs: no cell in a hard blockage, only buffers in a soft one, none on a macro
-set hard 0
-set soft 0
+# Check keep-outs: the blockages of the level's plan, each in its place and of
+# its kind, no other, no cell in a hard blockage, only buffers in a soft one,
+# none on a macro. A level with a plan file (flow/LEVEL/blockages.tcl, which
+# its macro stage makes the blockages from) is held to it; any other level
+# plans none.
+set plan_file [file join [setting QRD_ROOT] flow $level blockages.tcl]
+set planned {}
+if {[file exists $plan_file]} {
+  source $plan_file
+  set planned [qrd_blockage_plan]
+  if {![llength $planned]} { fail keep-outs "$plan_file plans no blockages" }
+}
+set unmatched $planned
+set extra 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  set kind [expr {[$blockage isSoft] ? "soft" : "hard"}]
+  set found -1
+  set index 0
+  foreach entry $unmatched {
+    if {[lrange $entry 1 end] eq [list $kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+      set found $index
+      break
+    }
+    incr index
+  }
+  if {$found >= 0} {
+    set unmatched [lreplace $unmatched $found $found]
+  } elseif {[incr extra] <= 5} {
+    fail keep-outs [format "unplanned %s blockage at %.2f %.2f %.2f %.2f um" $kind [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  }
+}
+foreach entry [lrange $unmatched 0 4] {
+  lassign $entry name kind x1 y1 x2 y2
+  fail keep-outs [format "planned %s blockage '%s' at %.2f %.2f %.2f %.2f um is missing" $kind $name [um $x1] [um $y1] [um $x2] [um $y2]]
+}
+set hard [llength [lsearch -all -index 1 $planned hard]]
+set soft [llength [lsearch -all -index 1 $planned soft]]
 set intruders 0
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  if {[$blockage isSoft]} { incr soft } else { incr hard }
+  set kind [expr {[$blockage isSoft] ? "soft" : "hard"}]
+  set where [format "an unplanned %s blockage" $kind]
+  foreach entry $planned {
+    if {[lrange $entry 1 end] eq [list $kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} { set where "[lindex $entry 0] ($kind)" }
+  }
   foreach inst $cells {
     set place [$inst getBBox]
     set x [expr {([$place xMin] + [$place xMax]) / 2}]
@@ -138,7 +177,7 @@ foreach blockage [$block getBlockages] {
     if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} continue
     set master [$inst getMaster]
     if {[$blockage isSoft] && ([is_buffer $master] || [string match *__conb_1 [$master getName]] || [$master getType] eq "CORE_WELLTAP")} continue
-    if {[incr intruders] <= 5} { fail keep-outs "[$inst getName] lies in a blockage" }
+    if {[incr intruders] <= 5} { fail keep-outs "[$inst getName] ([$master getName]) lies in $where" }
   }
 }
 foreach macro $macros {
@@ -148,16 +187,17 @@ foreach macro $macros {
     set x [expr {([$place xMin] + [$place xMax]) / 2}]
     set y [expr {([$place yMin] + [$place yMax]) / 2}]
     if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
-      if {[incr intruders] <= 5} { fail keep-outs "[$inst getName] lies on [$macro getName]" }
+      if {[incr intruders] <= 5} { fail keep-outs "[$inst getName] ([[$inst getMaster] getName]) lies on [$macro getName]" }
     }
   }
 }
-set want_hard [expr {[llength $macros] ? 4 : 0}]
-set want_soft [expr {[llength $macros] ? 6 : 0}]
-if {$soft != $want_soft || $hard != $want_hard} {
-  fail keep-outs "$hard hard and $soft soft blockages, $want_hard and $want_soft planned"
-} elseif {!$intruders} {
-  pass keep-outs "$hard hard and $soft soft blockages, [llength $macros] macros, no cell inside"
+if {!$extra && ![llength $unmatched] && !$intruders} {
+  pass keep-outs "$hard hard and $soft soft blockages as planned, [llength $macros] macros, no cell inside"
+} elseif {$intruders > 5} {
+  fail keep-outs "$intruders cells in blockages or on macros in all"
+}
+if {$extra || [llength $unmatched]} {
+  fail keep-outs "[expr {[llength [$block getBlockages]]}] blockages, [llength $planned] planned: $extra unplanned, [llength $unmatched] missing"
 }
 
 # Check pin edges
@@ -191,8 +231,24 @@ if {!$pins} {
   pass pins "$pins signal pins on their planned edges"
 }
 
-# Check macros: fixed, inside the core, orientation, read port grid
+# A number of the top's plan, as flow/grinnell_qrd/outline.py states it
+proc plan_value {name} {
+  set path [file join [setting QRD_ROOT] flow grinnell_qrd outline.py]
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  if {![regexp -line "^$name = (\\d+(\\.\\d+)?)\\s*$" $text -> value]} { error "check_floorplan: no $name in $path" }
+  return $value
+}
+
+# Check macros: fixed, inside the core, orientation, read port grid, gaps.
+# The grid and the SRAM gap are the plan's; the channels between engines are
+# held to the limit of 40 um on plain channels between partitions.
 if {[llength $macros]} {
+  set pitch [plan_value PORT_PITCH]
+  set port_offset [plan_value PORT_OFFSET]
+  set sram_gap [plan_value SRAM_GAP]
+  set channel_limit 40.0
   set wrong 0
   foreach macro $macros {
     set name [$macro getName]
@@ -213,8 +269,8 @@ if {[llength $macros]} {
     }
     if {[[$macro getMaster] getName] eq "sky130_sram_2kbyte_1rw1r_32x512_8"} {
       set edge [expr {$orient eq "MX" ? [$box yMin] : [$box yMax]}]
-      set offset [expr {fmod([um $edge], 6.9)}]
-      if {abs($offset - 0.8) > 0.05} { fail macros [format "%s read port edge is %.2f um above the 6.9 um grid" $name $offset]; incr wrong }
+      set offset [expr {fmod([um $edge], $pitch)}]
+      if {abs($offset - $port_offset) > 0.05} { fail macros [format "%s read port edge is %.2f um above the %.2f um grid, planned %.2f" $name $offset $pitch $port_offset]; incr wrong }
       set edge_rows [expr {min([um [expr {[$box yMin] - [$core yMin]}]], [um [expr {[$core yMax] - [$box yMax]}]])}]
       if {$edge_rows >= 2.72 && $edge_rows < 14.0} {
         fail macros [format "%s leaves %.2f um of rows to the core edge, too little for taps" $name $edge_rows]; incr wrong
@@ -242,8 +298,8 @@ if {[llength $macros]} {
       }
       if {$nearer} continue
       if {$gap < 0} { fail macros "$a overlaps $b"; incr wrong; continue }
-      if {$am eq "qrd_engine" && $bm eq "qrd_engine" && $gap > 40.0 + 0.01} { fail macros [format "%.2f um between %s and %s" $gap $a $b]; incr wrong }
-      if {$am ne "qrd_engine" && $bm ne "qrd_engine" && abs($gap - 60.0) > 0.5} { fail macros [format "%.2f um between %s and %s" $gap $a $b]; incr wrong }
+      if {$am eq "qrd_engine" && $bm eq "qrd_engine" && $gap > $channel_limit + 0.01} { fail macros [format "%.2f um between %s and %s, at most %.0f" $gap $a $b $channel_limit]; incr wrong }
+      if {$am ne "qrd_engine" && $bm ne "qrd_engine" && abs($gap - $sram_gap) > 0.5} { fail macros [format "%.2f um between %s and %s, planned %.1f" $gap $a $b $sram_gap]; incr wrong }
     }
   }
   if {!$wrong} { pass macros "[llength $macros] macros placed and oriented as planned" }

@@ -59,67 +59,16 @@ foreach prefix {u_engine0 u_engine1 u_engine2 u_engine3} x $::env(QRD_ENGINE_COL
   put [instance_of qrd_engine $prefix] $x $::env(QRD_ENGINE_ROW) R0
 }
 
-# Block the gaps between SRAMs, except for buffers in the 100 um next to the
-# spine, where the address registers of the gap sit
-set mouth 100.0
-foreach row [list $::env(QRD_NORTH_ROW) $::env(QRD_SOUTH_ROW)] {
-  set columns $::env(QRD_SRAM_COLUMNS)
-  set height [expr {[[[ord::get_db] findMaster $sram_master] getHeight] / double($micron)}]
-  set width [expr {[[[ord::get_db] findMaster $sram_master] getWidth] / double($micron)}]
-  set spine_side [expr {$row == $::env(QRD_NORTH_ROW) ? "bottom" : "top"}]
-  foreach left [lrange $columns 0 end-1] right [lrange $columns 1 end] {
-    set x1 [expr {round(($left + $width) * $micron)}]
-    set x2 [expr {round($right * $micron)}]
-    set y1 [expr {round($row * $micron)}]
-    set y2 [expr {round(($row + $height) * $micron)}]
-    set cut [expr {round($mouth * $micron)}]
-    if {$spine_side eq "top"} {
-      odb::dbBlockage_create $block $x1 $y1 $x2 [expr {$y2 - $cut}]
-      cut_rows_under $x1 $y1 $x2 [expr {$y2 - $cut}]
-      [odb::dbBlockage_create $block $x1 [expr {$y2 - $cut}] $x2 $y2] setSoft
-    } else {
-      odb::dbBlockage_create $block $x1 [expr {$y1 + $cut}] $x2 $y2
-      cut_rows_under $x1 [expr {$y1 + $cut}] $x2 $y2
-      [odb::dbBlockage_create $block $x1 $y1 $x2 [expr {$y1 + $cut}]] setSoft
-    }
+# Make the placement blockages of the plan (flow/grinnell_qrd/blockages.tcl),
+# and cut the rows under the hard ones
+source $::env(QRD_ROOT)/flow/grinnell_qrd/blockages.tcl
+foreach planned [qrd_blockage_plan] {
+  lassign $planned name kind x1 y1 x2 y2
+  set blockage [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+  if {$kind eq "soft"} {
+    $blockage setSoft
+  } else {
+    cut_rows_under $x1 $y1 $x2 $y2
   }
 }
-# Keep logic out of the channels between the SRAM rows and the die edge, which
-# carry the write ports' wires. Their rows take only buffers and the tie cells
-# of the SRAMs' constant pins, which would have no legal place otherwise.
-set core [$block getCoreArea]
-set x1 [expr {round([lindex $columns 0] * $micron)}]
-set x2 [expr {round(([lindex $columns end] + $width) * $micron)}]
-[odb::dbBlockage_create $block $x1 [$core yMin] $x2 [expr {round($::env(QRD_SOUTH_ROW) * $micron)}]] setSoft
-[odb::dbBlockage_create $block $x1 [expr {round(($::env(QRD_NORTH_ROW) + $height) * $micron)}] $x2 [$core yMax]] setSoft
-
-# Keep logic out of the channels between engines, which carry the wires
-# between the two spines. The placer filled them with back-substitution cells,
-# whose wires then overflowed the channels and spilled over the engines.
-set engine_master [[instance_of qrd_engine u_engine0] getMaster]
-set engine_width [expr {[$engine_master getWidth] / double($micron)}]
-set engine_height [expr {[$engine_master getHeight] / double($micron)}]
-set y1 [expr {round($::env(QRD_ENGINE_ROW) * $micron)}]
-set y2 [expr {round(($::env(QRD_ENGINE_ROW) + $engine_height) * $micron)}]
-# Keep the channels' mouths in the spines free too, where the wires through
-# a channel turn along the spine. With cells up to the engines' edges, the
-# detailed router needed 20 iterations after each antenna repair to clear
-# the met1 and met2 shorts at the mouths that carry the south banks' read
-# data north.
-set mouth [expr {round($::env(QRD_CHANNEL_MOUTH) * $micron)}]
-foreach left [lrange $::env(QRD_ENGINE_COLUMNS) 0 end-1] right [lrange $::env(QRD_ENGINE_COLUMNS) 1 end] {
-  set x1 [expr {round(($left + $engine_width) * $micron)}]
-  set x2 [expr {round($right * $micron)}]
-  [odb::dbBlockage_create $block $x1 $y1 $x2 $y2] setSoft
-  [odb::dbBlockage_create $block [expr {$x1 - $mouth}] [expr {$y1 - $mouth}] [expr {$x2 + $mouth}] $y1] setSoft
-  [odb::dbBlockage_create $block [expr {$x1 - $mouth}] $y2 [expr {$x2 + $mouth}] [expr {$y2 + $mouth}]] setSoft
-}
-# The same for the channel east of the last engine, whose north mouth
-# overflowed once its logic crowded in (131 overflow at global route, all
-# within 150 um of that corner)
-set x1 [expr {round(([lindex $::env(QRD_ENGINE_COLUMNS) end] + $engine_width) * $micron)}]
-[odb::dbBlockage_create $block $x1 $y1 [$core xMax] $y2] setSoft
-set x1 [expr {round([lindex $::env(QRD_ENGINE_COLUMNS) 0] * $micron)}]
-[odb::dbBlockage_create $block [expr {$x1 - $mouth}] [expr {$y1 - $mouth}] [expr {$x1 + $mouth}] $y1] setSoft
-[odb::dbBlockage_create $block [expr {$x1 - $mouth}] $y2 [expr {$x1 + $mouth}] [expr {$y2 + $mouth}]] setSoft
 puts "macros: [llength [$block getBlockages]] placement blockages"

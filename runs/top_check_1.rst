@@ -1,0 +1,76 @@
+=====================================================
+The top's floorplan check against its blockage plan
+=====================================================
+
+``scripts/check_floorplan.tcl`` expected 4 hard and 6 soft placement
+blockages on a level with macros. The count dated from the flow in which the
+top's macro stage made only the blockages of the SRAM gaps and the edge
+channels; the channel, east channel and mouth blockages came later, and the
+macro stage makes 4 hard and 18 soft ones. Nothing ran the check on the top:
+``make ci`` runs it on ``qrd_engine`` only, and ``make signoff`` did not run
+``make top-check``.
+
+What changed
+============
+
+- The blockages of the top's floorplan are one plan,
+  ``flow/grinnell_qrd/blockages.tcl``, computed from the places that
+  ``flow/grinnell_qrd/outline.py`` writes and the sizes of the macros in the
+  database. The macro stage makes its blockages from it, and the check
+  compares the database with it: each planned blockage must be there, in its
+  place and of its kind, and no other. A level without a plan file (the
+  engine) plans none.
+- The SRAM gap and the read port grid in the macro checks come from
+  ``outline.py`` (``SRAM_GAP``, ``PORT_PITCH``, ``PORT_OFFSET``) instead of
+  copies of them; the channels between engines are held to the 40 um limit
+  on plain channels between partitions.
+- A cell in a blockage is reported with its master and the blockage's name.
+- ``make top-check`` checks the detailed placement (``3_place.odb``), since
+  the soft keep-outs take only buffers and are judged on legal places, and
+  ``make signoff`` runs it beside the top's sign-off with the scan,
+  four-state and bank latency checks.
+
+Before and after
+================
+
+Scratch copy of ``49d973e`` (the flow before the change), with the engine
+of this commit's flow placed and its placement abstract
+(``make top-place ENGINE_VIEW=abstract_place NUM_CORES=3``).
+
+On the top's detailed placement, the check of ``49d973e`` fails on the count
+(and on the cells in soft blockages, below)::
+
+   check_floorplan: FAIL keep-outs: 4 hard and 18 soft blockages, 4 and 6 planned
+
+The new check on the same database, whose blockages the old macro stage
+made, finds all 22 as planned (no "unplanned" or "missing" line), so the
+plan file gives the same blockages as the macro stage did before.
+
+On a copy of that database with the first blockage (the hard one of the
+north row's first gap) removed and a copy of the sixth one moved 10 um east,
+the new check fails as it should::
+
+   check_floorplan: FAIL keep-outs: unplanned soft blockage at 733.12 356.20 793.38 456.20 um
+   check_floorplan: FAIL keep-outs: planned hard blockage 'north SRAM gap 1' at 723.12 2012.10 783.38 2328.64 um is missing
+   check_floorplan: FAIL keep-outs: 22 blockages, 22 planned: 1 unplanned, 1 missing
+
+The engine's global placement (``make engine-check``, as CI runs it) passes
+with the new check: ``0 hard and 0 soft blockages as planned``.
+
+Cells in soft blockages
+=======================
+
+The check also finds logic cells in soft blockages, which take only buffers.
+On the scratch placement above, 9 cells, among them::
+
+   _31591_ (sky130_fd_sc_hd__inv_1) lies in south edge channel (soft)
+   _21371_ (sky130_fd_sc_hd__inv_1) lies in first engine, north-west mouth (soft)
+   _21372_ (sky130_fd_sc_hd__nor2_1) lies in first engine, north-west mouth (soft)
+   _21373_ (sky130_fd_sc_hd__a21oi_1) lies in first engine, north-west mouth (soft)
+   _23118_ (sky130_fd_sc_hd__nand2_1) lies in first engine, north-west mouth (soft)
+
+On the global placement the same check counts 47 (three of them tie cells
+of SRAM constant pins in hard gap blockages, which detailed placement moves
+out). The old check had stopped at the count, so these were not seen
+before. The placer keeps most logic out of the soft blockages, and detailed
+placement, which does not honour them, moves a few cells in.
