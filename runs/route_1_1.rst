@@ -189,3 +189,57 @@ threads at a lower priority beside ``rc1``'s engine route with eleven) took
 In the release 1.0.1 run the same stage took 108.2 minutes with eleven
 threads, most of it in three antenna rounds after the first route, which
 had found 996 antenna violations; they put in about 4,500 diodes.
+
+Engine: a full run
+==================
+
+``make signoff NUM_CORES=11`` from an empty build folder on the tree of
+``32ed039`` (its engine inputs are those of ``49d973e``; the run was started
+with the Makefile change of ``32ed039`` in the working tree and the
+documents committed while it ran). This machine ran the stages before
+routing faster than the one of the earlier runs: global route 4.7 minutes
+against 8.8, to the same 213 antenna violations after the first route.
+
+.. table:: The engine's detailed route, by call of the router (elapsed time from the router's log)
+
+   ======================= ============= ========== ======================
+   Call                    Antenna pins  Diodes     Elapsed (min)
+                           before it     put in
+   ======================= ============= ========== ======================
+   first route             -             -          22.0
+   round 1                 213           729        42.3
+   round 2                 32            129        42.2
+   round 3                 17            64         12.8
+   round 4                 6             27         14.5
+   round 5                 2             4          1.8
+   route stage in all                               143.5
+   ======================= ============= ========== ======================
+
+One pin still broke the rule after the fifth round, and the ECO
+(28.4 minutes) repaired it. Every round routes the whole engine again: the
+first pass of round 1 had 10,951 violations for 729 diodes, of which the
+placer moved 162 cells. Rounds 1 and 2 used 2 h 11 min of CPU in 42 minutes
+each, about three threads of the eleven, because their last passes work on
+one spot.
+
+That spot is the same in the first route and in the rounds: of the 26
+violations left after the first route's tenth pass, 22 lay in the square
+x = 400 to 450 um, y = 850 to 900 um, and of the 604 after round 1's fifth
+pass, 333 lay in x = 400 to 450 um, y = 800 to 900 um (the router's
+``5_route_drc.rpt-5`` and ``-10`` reports, binned by 50 um). After global
+route that box (50 x 100 um) holds 314 cells at 84% cell density: 60
+``sdfxtp``, 45 ``clkbuf`` of the clock tree, 25 ``sdlclkp`` clock gates
+of the four context slots, and their gate logic; the root buffers of every
+slot's gated clocks are among them. The band under the north edge is dense
+too (the top 150 um holds 35,579 um2 of ``sdfxtp`` in about 75,000 um2 after
+placement, and 58 to 93% cell density in 50 um squares after the clock
+tree), but the router's last passes did not work there.
+
+Placement at a lower target density does not thin either: at
+``PLACE_DENSITY_LB_ADDON`` 0.10 and 0.05 (target 0.61 and 0.59 against 0.67)
+the top 150 um still had squares of 100% (0.10) and 95% (0.05) after the
+clock tree, against 93%.
+A placement blockage with a maximum density of 50% over the top 150 um
+(``create_blockage -max_density``) kept global placement there at 30 to 46%,
+but moved the dense rows to the 50 um below, and detailed placement then
+failed (DPL-0036), since it treats the blockage as full.

@@ -22,15 +22,15 @@ qrd_engine,bench_cycles_per_update,46.67
 qrd_engine,bench_solve_latency_max,3498
 qrd_engine,bench_window_end_ns,724176
 qrd_engine,bench_window_start_ns,90.9
-qrd_engine,cell_area_um2,363908
-qrd_engine,core_area_um2,587393
-qrd_engine,die_area_um2,595231
+qrd_engine,cell_area_um2,319051
+qrd_engine,core_area_um2,517254
+qrd_engine,die_area_um2,524788
 qrd_engine,excepted_endpoints,0
 qrd_engine,exceptions,5
-qrd_engine,hold_slack_ns,0.04936
+qrd_engine,hold_slack_ns,0.053162
 qrd_engine,period_ns,12.12
-qrd_engine,power_mw,59.8828
-qrd_engine,setup_slack_ns,0.549744
-qrd_engine,synth_cells,38957
-qrd_engine,timed_endpoints,21619
-qrd_engine,wire_length_um,1.6589e+06
+qrd_engine,power_mw,51.4665
+qrd_engine,setup_slack_ns,0.580346
+qrd_engine,synth_cells,26881
+qrd_engine,timed_endpoints,21261
+qrd_engine,wire_length_um,1.37677e+06

@@ -82,6 +82,9 @@ export QRD_GRT_ADJUST = met1 0.45 met2 0.25 met3 0.1 met4 0.1 met5 0.1
 # global routing finish with that overflow; its report is kept, and the
 # detailed router resolves single-track overflow of this kind.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# ... and so do the flow's incremental reroutes in the stage
+# (flow/grinnell_qrd/grt_hook.tcl)
+export PRE_GLOBAL_ROUTE_TCL = $(QRD_ROOT)/flow/grinnell_qrd/grt_hook.tcl
 
 export SLEW_MARGIN = 50
 export CAP_MARGIN = 20
