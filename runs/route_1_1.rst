@@ -243,3 +243,34 @@ A placement blockage with a maximum density of 50% over the top 150 um
 (``create_blockage -max_density``) kept global placement there at 30 to 46%,
 but moved the dense rows to the 50 um below, and detailed placement then
 failed (DPL-0036), since it treats the blockage as full.
+
+Top: the full run
+=================
+
+The top of the same build, taken on from its clock tree after the change of
+``ceb6b4b`` (the top's stages before global routing were marked as built,
+since the change touches only its global route hook):
+
+* global route, 29.3 minutes with eleven threads: a first route with 214 of
+  overflow in the flow's count (the congestion report names four gcells one
+  track over), then repair, and antenna repair in five rounds at the 30%
+  margin: 1,688 violations to 20, with 5,454 diodes. The run before the
+  change had stopped on GRT-0116 in the flow's incremental reroute after
+  power recovery;
+* detailed route, 20.8 minutes in all (108.2 in release 1.0.1): the first
+  route 13.8 minutes, from 22,631 violations at its first pass to none in
+  eight passes; 219 antenna violations after it; one round of 742 diodes,
+  4.5 minutes to none in eight passes. 28 pins on 25 nets still break the
+  rule (``drt_antennas.log``, read by ``scripts/antenna_pins.py``): 23 cell
+  inputs and 5 SRAM inputs, left to the ECO;
+* the ECO stopped: its 21 net splits and the SRAM input buffers went in,
+  the first repair and legalization passed, and legalization moved three
+  new cells more than 20 um, so the ECO repaired again on placement
+  estimates. That repair found one setup miss, -0.738 ns at
+  ``u_engine3/scan_in[3]``, and stopped in its first move with GRT-0703 ("No
+  segment was found in the routing that connects to the pin position",
+  ``flow/eco.tcl`` line 259, in ``repair_timing_helper``), inside the
+  incremental global route that the ECO opens before its repairs. The
+  release 1.0.1 run's ECO ended after its first legalization pass. Why the
+  incremental router lost a segment of the net that repair moved was not
+  looked at before this session ended.
