@@ -271,6 +271,8 @@ since the change touches only its global route hook):
   segment was found in the routing that connects to the pin position",
   ``flow/eco.tcl`` line 259, in ``repair_timing_helper``), inside the
   incremental global route that the ECO opens before its repairs. The
-  release 1.0.1 run's ECO ended after its first legalization pass. Why the
-  incremental router lost a segment of the net that repair moved was not
-  looked at before this session ended.
+  release 1.0.1 run's ECO ended after its first legalization pass. In a
+  scratch copy of the build, ending the incremental global route and
+  starting it again before that repair pass stopped on the same error, so
+  state left from the earlier changes is not the cause; the net and the
+  move that the router could not follow were not found.
