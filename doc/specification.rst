@@ -562,8 +562,8 @@ most (2,400.28 - 250.24 - 120 - 40) / 4 = 497.5 um wide: 497.26 um with its
 utilization of its synthesized cells, with each flop counted at its scan
 twin's area, since the scan swap comes after the floorplan. Release 1.1's
 246,663 um2 of cells and 32,644 um2 more for their scan twins give a core of
-492.66 x 1,049.92 um and a die of 497.26 x 1,055.36 um. The top's die is then
-2,402.58 x 2,368.64 um.
+492.66 x 1,049.92 um and a die of 497.26 x 1,055.36 um. With the spines of
+Floorplan, the top's die is then 2,402.58 x 2,479.04 um.
 
 A wider engine would make the band wider than the rows and their corner, so
 the die would widen by four times the engine's gain while the band lost
@@ -646,18 +646,24 @@ The die has three bands from south to north.
    Band           Height (um)  Contents
    ============== ============ ===========================================================
    south row      40 + 417     edge channel, then SB1, BANK2, BANK3 in R0
-   south spine    130          bank stages of BANK2 and BANK3, engine south pins, SB1 read
+   south spine    170          bank stages of BANK2 and BANK3, engine south pins, SB1 read
    engine band    1,055 + 5    ingest and scheduler, ENG0 to ENG3, east channel
-   north spine    260          bank stages of BANK0 and BANK1, engine north pins, SB0 read
+   north spine    330          bank stages of BANK0 and BANK1, engine north pins, SB0 read
    north row      417 + 40     SB0, BANK0, BANK1 in MX, then the edge channel
    ============== ============ ===========================================================
 
-The spines are sized by their use on the routed top of release 1.0.1
+The spines were first sized by their use on the routed top of release 1.0.1
 (``scripts/region_use.py``). The north spine carried 26% of its area in
 cells and 37% of its met3 tracks, and the die is now 16% narrower, so it
-keeps 260 um. The south spine carried 6% in cells and at most 12% of a
-layer's tracks (met1), so it has 130 um. The engine abstract blocks met1 to met4, so every wire
-between the west end, the macros and the east corner runs in the spines. At
+kept 260 um; the south spine carried 6% in cells and at most 12% of a
+layer's tracks (met1), so it had 130 um. At those heights the first global
+route of release 1.1's placed top overflowed, and the global router cleared
+the overflow by detours. With its reserves for pin access cut to a fifth of
+met1 and a tenth of met2, it routed without overflow in 3.06 m of wire, and
+70 um more in the north spine and 40 um more in the south took that to
+2.82 m (``runs/route_1_1.rst``, Top: congestion). The engine abstract blocks
+met1 to met4, so every wire between the west end, the macros and the east
+corner runs in the spines. At
 130 um for both spines, in the first plan of release 1.0, global routing
 overflowed in about 19,000 cells of its grid, spilling over the engines and
 the north macro row.

@@ -100,7 +100,10 @@ foreach pin $macro_pins {
 # 1.2 mm from a buf_12 to one load, with up to 1.26 ns at the load, and
 # nets of 600 to 800 um along the north edge of the engines kept their
 # antenna misses through three repair rounds, one with 41 diodes. A buffer
-# halfway to the far loads drives them instead. A halfway point on
+# halfway to the far loads drives them instead, with the far diodes that
+# the route's antenna repair put beside them: left on the first half, they
+# kept its wire as long as before, and three rounds of splits left up to
+# 1.34 ns of slew at such diodes (runs/route_1_1.rst). A halfway point on
 # an engine or an SRAM moves just outside its nearer side edge, into the
 # channel, at the same height. A level turns this on with the span from
 # which a net counts as long (QRD_ECO_SPLIT_SPAN, um); the engine's ECO
@@ -165,26 +168,28 @@ foreach net [dict values $slow_nets] {
   if {$driver eq "" || [llength [$net getBTerms]]} continue
   lassign [iterm_xy $driver] dx dy
   set far {}
+  set n 0
   set sx 0.0
   set sy 0.0
   foreach load [$net getITerms] {
-    if {$load eq $driver || [[[$load getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} continue
+    if {$load eq $driver} continue
     lassign [iterm_xy $load] lx ly
     if {abs($lx - $dx) + abs($ly - $dy) < $::env(QRD_ECO_SPLIT_SPAN)} continue
     set name [[$load getInst] getName]/[[$load getMTerm] getName]
     set found [get_pins -quiet $name]
     if {[llength $found] != 1} { error "eco: cannot find the pin $name" }
     lappend far $found
+    if {[[[$load getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} continue
+    incr n
     set sx [expr {$sx + $lx}]
     set sy [expr {$sy + $ly}]
   }
-  if {![llength $far]} continue
-  set n [llength $far]
+  if {!$n} continue
   set spot [clear_of_macros [expr {($dx + $sx / $n) / 2}] [expr {($dy + $sy / $n) / 2}] 5.0]
   insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $far -location $spot \
     -buffer_name slew_split -net_name slew_split_net
   dict set split_nets [$net getName] $spot
-  puts "eco: net [$net getName] split at $spot, $n far loads"
+  puts "eco: net [$net getName] split at $spot, $n far loads and [expr {[llength $far] - $n}] diodes"
 }
 puts "eco: [dict size $split_nets] long nets split for slew or antenna"
 
@@ -251,10 +256,12 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   puts "eco: legalization pass $pass moved $moved new cells more than 20 um"
   if {!$moved || $pass == 3} break
   # The resizer keeps the wire it estimated for a new net where it put the
-  # cells; estimate every net again from the legal places
+  # cells; estimate every net again from the legal places. A level can leave
+  # timing to the next round's extracted wires (QRD_ECO_MOVED_SETUP = 0) and
+  # repair only slews and loads here.
   estimate_parasitics -placement
   repair_design_helper
-  repair_timing_helper
+  if {![info exists ::env(QRD_ECO_MOVED_SETUP)] || $::env(QRD_ECO_MOVED_SETUP)} { repair_timing_helper }
   restore_port_cells
 }
 check_placement -verbose
@@ -279,6 +286,21 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || [$net isSpecial]} continue
     dict set changed [$net getName] $net
   }
+}
+# The nets of pins for which an earlier attempt of this round found no
+# access point are routed afresh too (flow/stage.py)
+set reroute $::env(RESULTS_DIR)/${source}.reroute
+if {[file isfile $reroute]} {
+  set handle [open $reroute]
+  foreach pin [split [string trim [read $handle]] "\n"] {
+    set inst [pin_instance $pin]
+    if {$inst eq "NULL"} { error "eco: cannot find the instance of $pin in $reroute" }
+    set iterm [$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: cannot find the net of $pin in $reroute" }
+    dict set changed [[$iterm getNet] getName] [$iterm getNet]
+    puts "eco: $pin had no access point, so [[$iterm getNet] getName] is routed afresh"
+  }
+  close $handle
 }
 global_route -end_incremental
 

@@ -127,7 +127,7 @@ def synthesis_libs(level):
 SERIAL = ("MAKEFLAGS", "MFLAGS", "MAKELEVEL")
 
 
-def run(command, log, environment):
+def run(command, log, environment, check=True):
     if command[0] == "make":
         environment = {name: value for name, value in environment.items() if name not in SERIAL}
     shown = [command[0]] + [word for word in command[1:] if not word.startswith(("-", "/")) and "=" not in word]
@@ -137,6 +137,8 @@ def run(command, log, environment):
         handle.write("\n$ %s\n" % " ".join(command))
         handle.flush()
         result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, env=environment, cwd=ROOT)
+    if result.returncode and not check:
+        return result.returncode
     if result.returncode:
         with open(log) as handle:
             tail = handle.readlines()[-40:]
@@ -145,10 +147,10 @@ def run(command, log, environment):
 
 
 # Run an own script in OpenROAD with the flow's settings
-def script(level, name, log, environment, *settings):
+def script(level, name, log, environment, *settings, check=True):
     stem = os.path.splitext(os.path.basename(name))[0]
-    run(make_args(level) + ["run", "RUN_SCRIPT=%s" % os.path.join(ROOT, name), "RUN_LOG_NAME_STEM=%s" % stem]
-        + list(settings), log, environment)
+    return run(make_args(level) + ["run", "RUN_SCRIPT=%s" % os.path.join(ROOT, name), "RUN_LOG_NAME_STEM=%s" % stem]
+               + list(settings), log, environment, check)
 
 
 def execute(level, stage, environment, log):
@@ -191,6 +193,36 @@ def execute(level, stage, environment, log):
 ECO_ROUNDS = 3
 
 
+# The detailed router of an ECO can stop on a pin of a net that the ECO left
+# routed, for which it computed no access point (DRT-1231). The round then
+# runs again, with those nets' wires taken away too (flow/eco.tcl reads them
+# from SOURCE.reroute), at most this many times.
+ECO_ACCESS_RETRIES = 3
+ACCESS_ERROR = re.compile(r"\[ERROR DRT-1231\] Pin (\S+) does not have access point")
+
+
+def repair(level, source, log, environment):
+    reroute = os.path.join(results(level), source + ".reroute")
+    if os.path.isfile(reroute):
+        os.remove(reroute)
+    pins = []
+    for attempt in range(ECO_ACCESS_RETRIES + 1):
+        start = os.path.getsize(log)
+        if not script(level, "flow/eco.tcl", log, environment, check=False):
+            return
+        with open(log) as handle:
+            handle.seek(start)
+            found = [pin for pin in ACCESS_ERROR.findall(handle.read()) if pin not in pins]
+        if not found or attempt == ECO_ACCESS_RETRIES:
+            with open(log) as handle:
+                sys.stdout.write("".join(handle.readlines()[-40:]))
+            sys.exit("error: the ECO of %s failed, log %s" % (source, os.path.relpath(log, ROOT)))
+        pins += found
+        with open(reroute, "w") as handle:
+            handle.write("".join(pin + "\n" for pin in pins))
+        print("  eco: no access point for %s; the round runs again with their nets unrouted" % " ".join(found), flush=True)
+
+
 def eco(level, log, environment):
     source = "5_3_fillcell"
     for done in range(ECO_ROUNDS + 1):
@@ -201,7 +233,7 @@ def eco(level, log, environment):
         print("  eco: %s has %d misses after %d repair rounds" % (source, misses, done), flush=True)
         if misses == 0 or done == ECO_ROUNDS:
             break
-        script(level, "flow/eco.tcl", log, environment)
+        repair(level, source, log, environment)
         source = "5_4_eco"
     if source != "5_4_eco":
         shutil.copyfile(os.path.join(results(level), source + ".odb"), os.path.join(results(level), "5_4_eco.odb"))

@@ -24,18 +24,7 @@ proc um {value} {
   return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-# A buffer is any one-input, one-output cell that does not invert.
-proc is_buffer {master} {
-  if {[$master isBlock] || [string match *inv* [$master getName]]} { return 0 }
-  set inputs 0
-  set outputs 0
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] ne "SIGNAL"} continue
-    if {[$mterm getIoType] eq "INPUT"} { incr inputs }
-    if {[$mterm getIoType] eq "OUTPUT"} { incr outputs }
-  }
-  return [expr {$inputs == 1 && $outputs == 1}]
-}
+source $::env(QRD_ROOT)/flow/cell_kinds.tcl
 
 # Follow a net through buffers to the pins and ports it reaches.
 proc reach {net} {
@@ -171,12 +160,9 @@ foreach blockage [$block getBlockages] {
     if {[lrange $entry 1 end] eq [list $kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} { set where "[lindex $entry 0] ($kind)" }
   }
   foreach inst $cells {
-    set place [$inst getBBox]
-    set x [expr {([$place xMin] + [$place xMax]) / 2}]
-    set y [expr {([$place yMin] + [$place yMax]) / 2}]
-    if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} continue
+    if {![cell_inside $inst $box]} continue
     set master [$inst getMaster]
-    if {[$blockage isSoft] && ([is_buffer $master] || [string match *__conb_1 [$master getName]] || [$master getType] eq "CORE_WELLTAP")} continue
+    if {[$blockage isSoft] && [soft_keep_out_allows $master]} continue
     if {[incr intruders] <= 5} { fail keep-outs "[$inst getName] ([$master getName]) lies in $where" }
   }
 }

@@ -55,6 +55,9 @@ export IO_PLACER_V = met2
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(QRD_ROOT)/flow/grinnell_qrd/pin_buffers.tcl
 export QRD_PIN_BUFFER_SPAN = 300
+# The legalizer does not read soft blockages: logic cells that it puts in
+# one are legalized again outside it (flow/grinnell_qrd/keep_out.tcl).
+export POST_DETAIL_PLACE_TCL = $(QRD_ROOT)/flow/grinnell_qrd/keep_out.tcl
 
 # Clock tree: the pin on the north spine's centre line (QRD_CLOCK_PIN, from
 # outline.py), a trunk of our own (flow/grinnell_qrd/clock_tree.tcl), and
@@ -70,12 +73,12 @@ export QRD_SCAN_SHAPE = west-east
 
 # Routing on met1 to met5. Long nets between partitions get antenna diodes,
 # which slow their edges, so repair keeps half the slew limit in hand.
-# met2 keeps a quarter for pin access: with a third, the channel between
-# u_engine1 and u_engine2, which carries the wires between the spines, ran
-# over into the engines' gcells (377 overflow). A region adjustment for the
-# channels alone is broken in this OpenROAD: any value gave met2 37 times its
-# tracks.
-export QRD_GRT_ADJUST = met1 0.45 met2 0.25 met3 0.1 met4 0.1 met5 0.1
+# The lower layers keep a fifth of their tracks for pin access, and the upper
+# a tenth. With 45% of met1 and 25% of met2 kept, the first route of the
+# placed top overflowed by 30,600, and the router's extra passes cleared it
+# by detours that added 28% to the wire (3.85 m against 3.00 m) and took
+# clock trunk nets of 540 um to 2.9 mm (runs/route_1_1.rst).
+export QRD_GRT_ADJUST = met1 0.2 met2 0.1 met3 0.1 met4 0.1 met5 0.1
 # The first route has no overflow. Repair then adds buffers in the channels
 # between the engines, and a scratch run stopped there on 47 gcells with one
 # wire over (GRT-0232), over the met5 straps where they cross an engine. Let
@@ -108,3 +111,11 @@ export QRD_ECO_CAP_MARGIN = 10
 # and one crossbar net ran about 1.2 mm from a buf_12, and the ECO's resizer
 # left them at up to 1.26 ns of slew over two rounds.
 export QRD_ECO_SPLIT_SPAN = 500
+# After legalization has moved new cells, the top's ECO repairs only slews
+# and loads, and leaves timing to the next round, which extracts the routed
+# wires again. In the session of its incremental global route, the resizer
+# builds buffer trees from the global routes, which on the routed top miss
+# pins of nets that no ECO step had touched (RSZ-0075, RSZ-0074), and its
+# timing repair on the legal places stopped with GRT-0703 there
+# (runs/route_1_1.rst).
+export QRD_ECO_MOVED_SETUP = 0

@@ -13,11 +13,12 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 SRAM = (683.1, 416.54)
 EDGE_CHANNEL = 40.0
 SRAM_GAP = 60.0
-# Spines sized by their use on the routed top of release 1.0.1
-# (runs/top_plan_1_1.rst): the south one carried at most 12% of a layer's
-# tracks, the north one 37% of met3
-SOUTH_SPINE = 130.0
-NORTH_SPINE = 260.0
+# Spines: sized first by their use on the routed top of release 1.0.1
+# (runs/top_plan_1_1.rst) at 130 and 260 um, and then given 40 and 70 um
+# more, which took the first global route of the placed top from 3.06 to
+# 2.82 m of wire (runs/route_1_1.rst)
+SOUTH_SPINE = 170.0
+NORTH_SPINE = 330.0
 BAND_MARGIN = 2.5
 ENGINE_CHANNEL = 40.0
 INGEST_WIDTH = 250.0
