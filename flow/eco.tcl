@@ -193,6 +193,55 @@ foreach net [dict values $slow_nets] {
 }
 puts "eco: [dict size $split_nets] long nets split for slew or antenna"
 
+# Split the clock tree's nets whose sinks lie far from their driver in the
+# same way, with a clock buffer. On the top the tree builder gave the
+# accumulator clocks of back-substitution's rows, whose registers spread
+# over about 700 um, nets of 7 to 9 sinks across 575 to 704 um from a
+# clkbuf_16, and sign-off read up to 180 ps of clock slew at tt, where 150
+# is the limit (runs/route_1_1.rst). A level turns this on with the span
+# from which a sink counts as far (QRD_ECO_CLOCK_SPAN, um); the nets of the
+# tree builder only, since a level's own trunk has its own spacing.
+set clock_splits 0
+if {[info exists ::env(QRD_ECO_CLOCK_SPAN)]} {
+  foreach net [$block getNets] {
+    if {![string match clknet_* [$net getName]]} continue
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq ""} continue
+    lassign [iterm_xy $driver] dx dy
+    set far {}
+    set n 0
+    set sx 0.0
+    set sy 0.0
+    foreach load [$net getITerms] {
+      if {$load eq $driver} continue
+      lassign [iterm_xy $load] lx ly
+      if {abs($lx - $dx) + abs($ly - $dy) < $::env(QRD_ECO_CLOCK_SPAN)} continue
+      set name [[$load getInst] getName]/[[$load getMTerm] getName]
+      set found [get_pins -quiet $name]
+      if {[llength $found] != 1} { error "eco: cannot find the pin $name" }
+      lappend far $found
+      set sink $load
+      if {[[[$load getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} continue
+      incr n
+      set sx [expr {$sx + $lx}]
+      set sy [expr {$sy + $ly}]
+    }
+    if {!$n} continue
+    set spot [clear_of_macros [expr {($dx + $sx / $n) / 2}] [expr {($dy + $sy / $n) / 2}] 5.0]
+    set before_nets [llength [$block getNets]]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $far -location $spot \
+      -buffer_name clock_split -net_name clock_split_net
+    if {[llength [$block getNets]] != $before_nets + 1} { error "eco: no clock buffer went into [$net getName]" }
+    [$sink getNet] setSigType CLOCK
+    incr clock_splits
+    puts "eco: clock net [$net getName] split at $spot, $n far sinks"
+  }
+}
+puts "eco: $clock_splits clock nets split"
+
 # A level can give the ECO's electrical repair margins of its own
 # (QRD_ECO_SLEW_MARGIN, QRD_ECO_CAP_MARGIN) in place of the flow's
 foreach {name own} {SLEW_MARGIN QRD_ECO_SLEW_MARGIN CAP_MARGIN QRD_ECO_CAP_MARGIN} {

@@ -111,6 +111,11 @@ export QRD_ECO_CAP_MARGIN = 10
 # and one crossbar net ran about 1.2 mm from a buf_12, and the ECO's resizer
 # left them at up to 1.26 ns of slew over two rounds.
 export QRD_ECO_SPLIT_SPAN = 500
+# Clock nets of the tree builder whose sinks lie 300 um or more from their
+# driver get a clock buffer halfway (flow/eco.tcl): on the routed top the
+# accumulator clocks of back-substitution's rows reached 180 ps of slew at
+# tt over 575 to 704 um.
+export QRD_ECO_CLOCK_SPAN = 300
 # After legalization has moved new cells, the top's ECO repairs only slews
 # and loads, and leaves timing to the next round, which extracts the routed
 # wires again. In the session of its incremental global route, the resizer
