@@ -158,14 +158,11 @@ foreach pin [concat [slew_violators] $gate_pins] {
   if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} continue
   dict set slow_nets [$net getName] $net
 }
-set split_nets {}
-if {![info exists ::env(QRD_ECO_SPLIT_SPAN)]} { set slow_nets {} }
-foreach net [dict values $slow_nets] {
-  set driver ""
-  foreach candidate [$net getITerms] {
-    if {[$candidate isOutputSignal]} { set driver $candidate }
-  }
-  if {$driver eq "" || [llength [$net getBTerms]]} continue
+# Put a buffer halfway between a net's driver and the centre of its loads
+# that lie span um or more from it, and give it those loads, with the far
+# diodes among them. Return the spot, the number of far loads and diodes,
+# and one far pin, or nothing if no load but diodes lies so far.
+proc split_far {net driver span cell name} {
   lassign [iterm_xy $driver] dx dy
   set far {}
   set n 0
@@ -174,22 +171,42 @@ foreach net [dict values $slow_nets] {
   foreach load [$net getITerms] {
     if {$load eq $driver} continue
     lassign [iterm_xy $load] lx ly
-    if {abs($lx - $dx) + abs($ly - $dy) < $::env(QRD_ECO_SPLIT_SPAN)} continue
-    set name [[$load getInst] getName]/[[$load getMTerm] getName]
-    set found [get_pins -quiet $name]
-    if {[llength $found] != 1} { error "eco: cannot find the pin $name" }
+    if {abs($lx - $dx) + abs($ly - $dy) < $span} continue
+    set pin [[$load getInst] getName]/[[$load getMTerm] getName]
+    set found [get_pins -quiet $pin]
+    if {[llength $found] != 1} { error "eco: cannot find the pin $pin" }
     lappend far $found
+    set sink $load
     if {[[[$load getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} continue
     incr n
     set sx [expr {$sx + $lx}]
     set sy [expr {$sy + $ly}]
   }
-  if {!$n} continue
+  if {!$n} { return "" }
   set spot [clear_of_macros [expr {($dx + $sx / $n) / 2}] [expr {($dy + $sy / $n) / 2}] 5.0]
-  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $far -location $spot \
-    -buffer_name slew_split -net_name slew_split_net
+  set block [ord::get_db_block]
+  set before [llength [$block getNets]]
+  insert_buffer -buffer_cell $cell -load_pins $far -location $spot -buffer_name $name -net_name ${name}_net
+  if {[llength [$block getNets]] != $before + 1} { error "eco: no buffer went into [$net getName]" }
+  return [list $spot $n [expr {[llength $far] - $n}] $sink]
+}
+proc driver_iterm {net} {
+  set driver ""
+  foreach candidate [$net getITerms] {
+    if {[$candidate isOutputSignal]} { set driver $candidate }
+  }
+  return $driver
+}
+set split_nets {}
+if {![info exists ::env(QRD_ECO_SPLIT_SPAN)]} { set slow_nets {} }
+foreach net [dict values $slow_nets] {
+  set driver [driver_iterm $net]
+  if {$driver eq "" || [llength [$net getBTerms]]} continue
+  set split [split_far $net $driver $::env(QRD_ECO_SPLIT_SPAN) sky130_fd_sc_hd__buf_8 slew_split]
+  if {$split eq ""} continue
+  lassign $split spot far diodes
   dict set split_nets [$net getName] $spot
-  puts "eco: net [$net getName] split at $spot, $n far loads and [expr {[llength $far] - $n}] diodes"
+  puts "eco: net [$net getName] split at $spot, $far far loads and $diodes diodes"
 }
 puts "eco: [dict size $split_nets] long nets split for slew or antenna"
 
@@ -205,39 +222,14 @@ set clock_splits 0
 if {[info exists ::env(QRD_ECO_CLOCK_SPAN)]} {
   foreach net [$block getNets] {
     if {![string match clknet_* [$net getName]]} continue
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} { set driver $candidate }
-    }
+    set driver [driver_iterm $net]
     if {$driver eq ""} continue
-    lassign [iterm_xy $driver] dx dy
-    set far {}
-    set n 0
-    set sx 0.0
-    set sy 0.0
-    foreach load [$net getITerms] {
-      if {$load eq $driver} continue
-      lassign [iterm_xy $load] lx ly
-      if {abs($lx - $dx) + abs($ly - $dy) < $::env(QRD_ECO_CLOCK_SPAN)} continue
-      set name [[$load getInst] getName]/[[$load getMTerm] getName]
-      set found [get_pins -quiet $name]
-      if {[llength $found] != 1} { error "eco: cannot find the pin $name" }
-      lappend far $found
-      set sink $load
-      if {[[[$load getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} continue
-      incr n
-      set sx [expr {$sx + $lx}]
-      set sy [expr {$sy + $ly}]
-    }
-    if {!$n} continue
-    set spot [clear_of_macros [expr {($dx + $sx / $n) / 2}] [expr {($dy + $sy / $n) / 2}] 5.0]
-    set before_nets [llength [$block getNets]]
-    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $far -location $spot \
-      -buffer_name clock_split -net_name clock_split_net
-    if {[llength [$block getNets]] != $before_nets + 1} { error "eco: no clock buffer went into [$net getName]" }
+    set split [split_far $net $driver $::env(QRD_ECO_CLOCK_SPAN) sky130_fd_sc_hd__clkbuf_16 clock_split]
+    if {$split eq ""} continue
+    lassign $split spot far diodes sink
     [$sink getNet] setSigType CLOCK
     incr clock_splits
-    puts "eco: clock net [$net getName] split at $spot, $n far sinks"
+    puts "eco: clock net [$net getName] split at $spot, $far far sinks"
   }
 }
 puts "eco: $clock_splits clock nets split"
