@@ -276,3 +276,187 @@ since the change touches only its global route hook):
   starting it again before that repair pass stopped on the same error, so
   state left from the earlier changes is not the cause; the net and the
   move that the router could not follow were not found.
+
+Top: the ECO's second repair pass
+=================================
+
+Probes on a scratch copy of the same build, each loading the routed top
+(``5_3_fillcell``) with its extracted wires and starting a repair at once:
+
+.. table:: First repair on the routed top, by session set-up
+
+   ===================================== ===========================================
+   set-up                                result
+   ===================================== ===========================================
+   incremental global route, extracted   stopped with RSZ-0074 ("found route to 1
+   wires                                 pins, expected 3") on
+                                         ``u_backsub.a_data[20]``, a net with no
+                                         diode that no ECO step had touched
+   incremental global route, placement   passed (setup -0.738 to +0.095 ns in 4
+   estimates                             resizes, 5 hold buffers)
+   placement estimates, no incremental   the session crashed (signal 11)
+   global route
+   ===================================== ===========================================
+
+So in the session of its incremental global route the resizer builds buffer
+trees from global routes that miss pins of untouched nets: the first pass
+meets that as warnings (RSZ-0075, "makeBufferedNet failed", for 15 drivers),
+and the pass after legalization stopped on it (GRT-0703). The top's ECO now
+repairs only slews and loads after legalization has moved new cells
+(``QRD_ECO_MOVED_SETUP = 0``), and leaves their timing to its next round,
+which extracts the routed wires again. The engine keeps its second pass.
+
+Run again on the same routed top with that change (from ``5_3_fillcell``,
+eleven threads), the ECO's first round passed: 21 long nets split, 54 cells
+added, 164 nets rerouted; on its extracted wires setup went from -1.036 to
+-0.232 ns (ss) and the slew and capacitance misses from 117 to 54, and no
+antenna net was left. The run was stopped in its second round, for the
+clock nets below.
+
+Top: congestion
+===============
+
+The misses left after that round were the clock's: 1.98 ns of slew (ss) at
+``clk_engine_east_1/A``, at the end of a trunk net of 539 um between two
+``clkbuf_16`` (1.00 ns is the limit), and 1.07 to 1.28 ns on the clock tree
+of back-substitution. The net's extracted capacitance was 0.98 pF, and its
+global route guide ran 2.9 mm, from the north spine over the north macro
+row, down the west side of the engine band and back. The global router had
+cleared its overflow by detours.
+
+Probes of the first global route (the flow's arguments, four or eight
+threads) on the clock tree of the keep-out change below. "Extra passes" are
+the router's iterations to remove overflow; the clock excess is the guides'
+length over the nets' half perimeters, for every clock net with two pins or
+more (the Steiner share of nets with many pins included):
+
+.. table:: First global route of the top, by layer reserve and outline
+
+   =========================== ========= ======== ========== ============= ===============================
+   met1 / met2 reserve, spines overflow  extra    wire (m)   clock excess  ``clk_engine_east_0_clk``
+                                                  passes                   (um; half perimeter 539)
+   =========================== ========= ======== ========== ============= ===============================
+   0.45 / 0.25, 130 / 260 um   30,600    none     3.00       not read      not read
+   0.45 / 0.25, 130 / 260 um   1,579     5        3.23       not read      not read
+   0.45 / 0.25, 130 / 260 um   215       30       3.85       58.6 mm       2,919
+   0.30 / 0.15, 130 / 260 um   0         13       3.11       43.8 mm       1,021
+   0.20 / 0.10, 130 / 260 um   0         6        3.06       42.3 mm       925
+   0.20 / 0.10, 170 / 330 um   0         3        2.82       40.2 mm       787
+   0.20 / 0.10, 200 / 400 um   0         4        2.79       40.7 mm       800
+   =========================== ========= ======== ========== ============= ===============================
+
+(The first two rows stop the router after none and five extra passes.)
+Clock layers of met4 and met5 alone (``set_routing_layers -clock``) put
+2,909 of overflow on met5, since the leaf nets, which reach the registers'
+clock pins, go there too, and the router counts every net with a clock pin
+as a clock net, whatever its type in the database.
+
+The top now keeps a fifth of met1 and a tenth of met2 for pin access, as
+the kit's default does on every layer, and its spines are 40 um (south) and
+70 um (north) taller: the die is 2,402.58 x 2,479.04 um (5,956,092 um2,
+4.7% more than 5,690,847 um2 and 15.0% less than release 1.0.1's 7,011,186
+um2). The engine's outline does not change. The taller spines, rather than
+the reserve alone, since they halve the router's extra passes and take 8%
+off the wire; the tallest pair gains nothing more.
+
+Top: the ECO's detailed route
+=============================
+
+On the top routed at the taller spines, the ECO's first round (40 long nets
+split, 6 SRAM input buffers, 52 cells added, 103 nets unrouted) stopped in
+its detailed route with DRT-1231: "Pin
+``u_ingest.drain_init[5]$_DFF_PN0_/RESET_B`` does not have access point".
+That register's reset net (``net7688``, 26 pins) was not among the nets the
+ECO unrouted, and its neighbours in the row were those of the routed top.
+Probes, each a detailed route in a session of its own:
+
+.. table:: Detailed routes of the reset pin's neighbourhood
+
+   ==================================================== ======================
+   database and change                                  result
+   ==================================================== ======================
+   the routed top, ``net7688`` unrouted                 routed
+   the routed top without fillers, ``net7688`` unrouted routed
+   the routed top, 39 nets of the register and its      routed
+   neighbours within 3 um unrouted
+   the ECO's database just before its detailed route   DRT-1231 on the same
+                                                        pin
+   the same, with fillers placed                        DRT-1231 on the same
+                                                        pin
+   ==================================================== ======================
+
+So the router stops on a pin of a net that it found routed at the start and
+later rips up beside the ECO's new wires, and routes it when the net is
+unrouted from the start. A second detailed route in the session that
+stopped is no remedy: it began with 1,643 violations, its own first
+attempt's leftovers, and kept them. Keeping the ECO's moved cells a site
+from their neighbours did not help either (the same pin stopped the
+route). The ECO stage now runs a round again when its detailed route stops
+so, with the nets of the pins that the log names unrouted too
+(``flow/stage.py``, ``SOURCE.reroute``; at most three times).
+
+Top: the ECO's net splits
+=========================
+
+With the retry above, the ECO's rounds ran through, but the slew misses did
+not fall: 73 on the routed top, 58 after the first round and 54 after the
+second, nearly all at antenna diodes on nets that the ECO had split. On
+``net8158`` (a ``buf_12`` in the south spine, its far load in the channel
+between the third and fourth engines) the 12 diodes read 1.24 ns before the
+first split, 1.14 ns after it and 1.28 ns after the second; ``net10993``,
+the first half of another split net, had 11 diodes, 0.319 pF and about
+2 kohm in its extraction, and 1.43 ns at its diodes. The split gave the
+buffer the far loads but left the diodes, which the route's antenna repair
+had put beside those loads, on the first half, so its wire stayed as long
+as before. The third round was stopped. A split now takes the far diodes
+with the far loads (``flow/eco.tcl``), and the ECO ran again from the
+routed top.
+
+Top: clock slew
+===============
+
+Run again with the diodes taken along, the ECO closed in one round (40
+long nets split; setup +0.389 ns at ss, hold +0.053 ns at ff, no slew,
+load or antenna miss), but the top's sign-off failed its clock slew at tt:
+179.8 ps at ``u_backsub.g_row[0].row_re[30]$_DFF_P_/CLK``, 26 of 4,070
+register clock pins over 150 ps. All 26 hang on seven nets of the tree
+builder for back-substitution's clocks, six of them the rows' accumulator
+clocks: 7 to 9 sinks across 575 to 704 um from a ``clkbuf_16``
+(``clknet_3_1_0_u_backsub.g_row[0].acc_clk``: 704 um). The ECO now splits
+the tree builder's nets whose sinks lie 300 um or more from their driver
+with a ``clkbuf_16`` halfway (``QRD_ECO_CLOCK_SPAN``): 16 nets on this top.
+
+Top: the full run at the taller spines
+======================================
+
+The top from its floorplan, in the build of ``32ed039`` with its engine,
+eleven threads (the engine's stages marked built, since none of the changes
+reach it):
+
+.. table:: Stages of the top
+
+   ================= =========== ==============================================
+   stage             minutes     notes
+   ================= =========== ==============================================
+   floorplan         0.8
+   global placement  10.6
+   placement         2.0         the keep-out step moved one cell
+   clock tree        1.7
+   global route      3.5         no overflow, 2.82 m; 1,458 antenna violations
+                                 to 5 nets in the repair's rounds
+   detailed route    20.2        first route to no violations, 691 diodes in
+                                 its antenna round, 37 pins on 34 nets left
+                                 for the ECO
+   ECO               21.1        round 1 twice (DRT-1231 on the same reset
+                                 pin, then routed with its net unrouted): 40
+                                 long nets and 16 clock nets split, setup
+                                 +0.163 ns, hold -0.044 ns (ff); round 2:
+                                 hold +0.055 ns, no miss
+   finish            2.5
+   ================= =========== ==============================================
+
+Sign-off of the top (``signoff run signoff/grinnell_qrd.toml --record``):
+SIGNOFF PASS, 30 checks, with setup +0.163 ns (ss), hold +0.054 ns (ff),
+clock slew 128.2 ps (tt), port skew 0.124 ns, IR drop 0.36%, 2,369,360 um
+of wire, 31,493 placed cells, DRC, LVS and antenna clean. Release 1.0.1's
+top had 2,696,041 um of wire and +1.101 ns of setup.

@@ -4,19 +4,19 @@ grinnell_qrd,bench_cycles_per_update,46.67
 grinnell_qrd,bench_solve_latency_max,3498
 grinnell_qrd,bench_window_end_ns,724176
 grinnell_qrd,bench_window_start_ns,90.9
-grinnell_qrd,cell_area_um2,299012
-grinnell_qrd,core_area_um2,6.97818e+06
-grinnell_qrd,die_area_um2,7.01119e+06
+grinnell_qrd,cell_area_um2,288240
+grinnell_qrd,core_area_um2,5.92896e+06
+grinnell_qrd,die_area_um2,5.95609e+06
 grinnell_qrd,excepted_endpoints,22
 grinnell_qrd,exceptions,8
-grinnell_qrd,hold_slack_ns,0.050216
+grinnell_qrd,hold_slack_ns,0.054087
 grinnell_qrd,max_delays_ns,24.24
 grinnell_qrd,period_ns,12.12
-grinnell_qrd,power_mw,346.717
-grinnell_qrd,setup_slack_ns,1.10054
+grinnell_qrd,power_mw,311.233
+grinnell_qrd,setup_slack_ns,0.163418
 grinnell_qrd,synth_cells,21752
 grinnell_qrd,timed_endpoints,18831
-grinnell_qrd,wire_length_um,2.69604e+06
+grinnell_qrd,wire_length_um,2.36936e+06
 qrd_engine,bench_cycles,60150
 qrd_engine,bench_cycles_per_update,46.67
 qrd_engine,bench_solve_latency_max,3498

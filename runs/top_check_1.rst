@@ -74,3 +74,26 @@ of SRAM constant pins in hard gap blockages, which detailed placement moves
 out). The old check had stopped at the count, so these were not seen
 before. The placer keeps most logic out of the soft blockages, and detailed
 placement, which does not honour them, moves a few cells in.
+
+Logic moved out of the soft blockages
+=====================================
+
+The place stage now legalizes each logic cell that detailed placement put
+in a soft blockage again, from the centre of its nets' other pins, with
+every other cell locked and the soft blockages standing as hard ones
+(``flow/grinnell_qrd/keep_out.tcl``, after detailed placement). The kinds
+of cell that a soft blockage takes are the check's own
+(``flow/cell_kinds.tcl``, which both read).
+
+On the placement of the build of ``32ed039`` the check, reading the kinds
+from that file, fails as before on its 4 cells, and after the step passes
+(``keep-outs: 4 hard and 18 soft blockages as planned, 10 macros, no cell
+inside``). The inverter that drives ``u_bank2.u_sram/csb0`` from the south
+edge channel went to 837.66, 459.68 um, above its SRAM, beside the buffer
+that drives it; the legalizer alone, from where it stood, would have taken
+it 746 um along the channel's row. The three cells of the first engine's
+north-west mouth went to y = 1,678.24 to 1,683.68 um, just north of the
+mouth, which ends at 1,675.60 um. In the full run's
+placement at the taller spines (``runs/route_1_1.rst``, Top: congestion),
+the step moved one cell (``_22920_``, an a21oi_2, out of the same mouth),
+and the check passes.
