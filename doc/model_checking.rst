@@ -52,9 +52,10 @@ The model contains these rules as written in the specification:
 
 * the frame close on a repeated or earlier type;
 * the closing packet held for the next frame;
-* tready low from a close until the draining buffer is read out (the model
-  takes no packet in that time, where the design takes at most one more beat,
-  which waits in its input queue);
+* the ready rule from a close until the draining buffer is read out, as
+  "grinnell-qrd interface" (Frames and ordering) gives it, except that the
+  model takes no packet in that time where the design takes at most one more
+  beat;
 * the pending init of every context after reset;
 * configure changing k in the table in job order;
 * dispatch only with the credit of the shadow set;
@@ -359,14 +360,14 @@ compare the weights with the reference model.
    solve of context 0 and an end of frame. B closes the first frame, so the
    first solve sees A only and the second sees A and B. Then send snapshots C
    and D of context 1, a solve of context 1 and an end of frame. D closes the
-   frame and the solve sees C and D. Check that tready is low from the last
-   beat of each closing packet until the previous frame has been read out,
-   and that no beat is lost.
+   frame and the solve sees C and D. Check that from the last beat of each
+   closing packet until the previous frame has been read out the ingest takes
+   at most one more beat, and that no beat is lost.
 
 6. Swap after read-out (context-swap). Send frame 1 with snapshots of all 40
    contexts, and frame 2 at once with a configure of context 0 to k = 5, a
-   snapshot and a solve of context 0. tready must stay low after frame 2
-   closes until every job of frame 1 has been dispatched. The solve sees the
+   snapshot and a solve of context 0. After frame 2 closes, the ingest must
+   take at most one more beat until every job of frame 1 has been dispatched. The solve sees the
    frame-1 update at k = 4 and the frame-2 update at k = 5.
 
 7. Configure in job order (context-configure). Send frame 1 with a snapshot

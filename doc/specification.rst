@@ -469,8 +469,8 @@ Frames and buffers
 ------------------
 
 A frame closes under the rules of "grinnell-qrd interface" (Frames and
-ordering), which also hold ``s_axis_snap_tready`` low until the draining buffer
-has been read out. The draining buffer counts as read out once every job of
+ordering), which also say what the ingest takes until the draining buffer has
+been read out. The draining buffer counts as read out once every job of
 every slot in it has been dispatched, applied or started. The buffers then
 swap, and the closed frame drains while the other buffer fills.
 
