@@ -460,3 +460,41 @@ SIGNOFF PASS, 30 checks, with setup +0.163 ns (ss), hold +0.054 ns (ff),
 clock slew 128.2 ps (tt), port skew 0.124 ns, IR drop 0.36%, 2,369,360 um
 of wire, 31,493 placed cells, DRC, LVS and antenna clean. Release 1.0.1's
 top had 2,696,041 um of wire and +1.101 ns of setup.
+
+Both levels: the hand-off views
+===============================
+
+``make check-views NUM_CORES=8`` on the hand-off views that ``make
+signoff`` wrote in the same build folder (commit ``98c6a0f``'s layouts,
+checked on ``eeaee04``, which changes only documents) passed. Excerpt of its
+output, worst slack in ns from the views against that build's sign-off
+reports:
+
+.. table:: Views against sign-off
+
+   ============= ====== ============== ======== ======== ======== ======== =====
+   level         mode   corner         setup    sign-off hold     sign-off bound
+   ============= ====== ============== ======== ======== ======== ======== =====
+   qrd_engine    func   ss_100C_1v60   0.580    0.580    0.376    0.376    0.242
+   qrd_engine    func   tt_025C_1v80   3.022    3.028    0.124    0.124    0.242
+   qrd_engine    func   ff_n40C_1v95   3.547    3.561    0.053    0.053    0.242
+   qrd_engine    shift  ss_100C_1v60   28.460   28.460   0.376    0.376    0.800
+   qrd_engine    shift  tt_025C_1v80   30.902   30.908   0.124    0.124    0.800
+   qrd_engine    shift  ff_n40C_1v95   31.427   31.441   0.053    0.053    0.800
+   grinnell_qrd  func   ss_100C_1v60   0.163    0.163    0.282    0.282    0.242
+   grinnell_qrd  func   tt_025C_1v80   3.374    3.388    0.102    0.125    0.242
+   grinnell_qrd  func   ff_n40C_1v95   4.219    4.176    0.033    0.054    0.242
+   grinnell_qrd  shift  ss_100C_1v60   15.260   15.262   0.336    0.342    0.800
+   grinnell_qrd  shift  tt_025C_1v80   17.349   17.353   0.102    0.125    0.800
+   grinnell_qrd  shift  ff_n40C_1v95   18.218   18.215   0.033    0.054    0.800
+   ============= ====== ============== ======== ======== ======== ======== =====
+
+The largest difference is the top's hold at tt and ff, where the views read
+21 to 23 ps less than sign-off. The 24 clock tree paths of each level's six
+models equalled ``make clock-latency``'s measure at every mode and corner
+(the engine 2.274 to 3.037 ns at ss, the top 4.740 to 6.412 ns). Port by
+port, every model agreed with its netlist within the 20 ps bound: the
+largest differences were +19.1 ps at the top (shift, ff,
+``m_axis_wgt_tlast`` hold) and -1.8 ps at the engine (func, ss,
+``disp_k[0]`` setup). The check took under three minutes; the clock latency
+stages were up to date by content.
